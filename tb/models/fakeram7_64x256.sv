@@ -1,0 +1,22 @@
+module fakeram7_64x256 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]    addr_in,
+  input  logic [255:0]  wd_in,
+  output logic [255:0]  rd_out
+);
+
+  logic [255:0] mem [0:63];
+
+  // read before write; the output holds while ce_in is low
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
