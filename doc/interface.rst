@@ -293,8 +293,7 @@ is zero. A retire message lowers that count by ``ret_count``. The block keeps
 at most 15 unretired reads and atomics a queue pair, so the sixteenth read or
 atomic waits for a retire.
 
-A retire for a queue pair whose count is below ``ret_count`` lowers it to 0
-and is counted in ``RET_UNDERFLOW``.
+A retire for a queue pair whose count is below ``ret_count`` lowers it to 0.
 
 Throughput
 ~~~~~~~~~~
@@ -394,11 +393,6 @@ with ``rst_n`` to the value given.
      - RO
      - 0
      - retire messages dropped while a slice drains, saturating
-   * - 0x050
-     - ``RET_UNDERFLOW``
-     - RO
-     - 0
-     - retires that found a smaller unretired count, saturating
 
 ``DB_BASE`` is 8 KB aligned, so the producer record of queue pair ``n`` lies at
 ``{DB_BASE[63:13], n[9:0], 3'b000}``.
