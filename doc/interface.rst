@@ -299,7 +299,7 @@ Throughput
 ~~~~~~~~~~
 
 On cache hits the block puts out one WQE a cycle while ``wqe_ready`` is high
-and at least two slices hold issuable WQEs. One slice alone issues up to two
+and at least three slices hold issuable WQEs. One slice alone issues up to two
 WQEs in five cycles, which is bounded by the credits between the slice and the
 WQE merge.
 
@@ -605,7 +605,7 @@ domain returns its side of the crossing to idle by itself, and the port
 accepts the next access once it has, within 8 ``reg_clk`` cycles of the end of
 the reset. Core traffic is not disturbed.
 
-A slice reset, by ``SLICE_RESET`` or by ``rst_n``, makes the top mark every
+A slice reset by ``SLICE_RESET`` makes the top mark every
 outstanding tag of that slice stale, flush that slice's entries in the request
 arbiter and the WQE merge, and take the unretired reads and atomics that the
 slice has sent out as stale. While the slice is in reset, and after it until
@@ -613,22 +613,27 @@ no stale tag and no stale retire is left, the top holds its requests and WQEs,
 and drops retires for it (each lowering the stale count by ``ret_count``).
 ``SLICE_STATUS`` shows this as draining. After its reset the slice clears its
 context words in 256 cycles and then raises ready. It leaves reset with empty
-context, no resident queue pair and every unretired count zero.
+context, no resident queue pair and every unretired count zero. A core reset
+clears the top's tag, credit and count state altogether, which is why the host
+controller and the transmit pipeline must finish their traffic before
+``rst_n`` is released.
 
 Power-down and power-up
 -----------------------
 
-A slice's rail is dropped only in this order: software drains the slice's
-queue pairs (clears their enable bits and waits until their WQEs have left and
-their reads and atomics have retired), sets ``CLAMP[s]``, sets
-``SLICE_RESET[s]``, and then the board regulator drops the rail. While
-``CLAMP[s]`` is set every output of slice ``s`` reaches the top as 0.
+The four slices share one switched rail, ``VDDS``. It is dropped only in this
+order: software drains every slice's queue pairs (clears their enable bits and
+waits until their WQEs have left and their reads and atomics have retired),
+sets all four ``CLAMP`` bits, sets all four ``SLICE_RESET`` bits, and then the
+board regulator drops the rail. While ``CLAMP[s]`` is set every output of slice
+``s`` reaches the top as 0. ``CLAMP`` and ``SLICE_RESET`` of one slice may also
+be used alone with the rail up, to take that slice out of service.
 
-Power-up is the reverse: the regulator raises the rail with ``CLAMP[s]`` and
-``SLICE_RESET[s]`` set; software holds ``SLICE_RESET[s]`` for at least 16
-``clk`` cycles after the rail is stable, clears it, waits at least 8 ``clk``
-cycles, clears ``CLAMP[s]``, waits for ``SLICE_STATUS`` ready, then writes the
-contexts and enables queue pairs. In test mode (``scan_mode`` high) the clamp
+Power-up is the reverse: the regulator raises the rail with the ``CLAMP`` and
+``SLICE_RESET`` bits set. The board tells software when the rail is stable.
+Software then holds ``SLICE_RESET`` for at least 16 ``clk`` cycles more, clears
+it, waits at least 8 ``clk`` cycles, clears ``CLAMP``, waits for
+``SLICE_STATUS`` ready, then writes the contexts and enables queue pairs. In test mode (``scan_mode`` high) the clamp
 enable is ``scan_slice_off`` for all four slices.
 
 Errors
