@@ -1,0 +1,210 @@
+module wqf_req_arb #(
+  parameter int REQ_CREDITS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [3:0]   slice_reset,
+  input  logic [3:0]   hold,
+  input  logic [63:13] db_base,
+
+  input  logic [3:0]   req_valid,
+  input  logic [23:0]  req_tag,
+  input  logic [31:0]  req_qp,
+  input  logic [255:0] req_addr,
+  input  logic [35:0]  req_len,
+  output logic [3:0]   req_credit,
+
+  output logic         hreq_valid,
+  input  logic         hreq_ready,
+  output logic [63:0]  hreq_addr,
+  output logic [8:0]   hreq_len,
+  output logic [7:0]   hreq_tag,
+
+  output logic         tag_write,
+  output logic [7:0]   tag_write_tag,
+  output logic [63:0]  tag_write_entry,
+
+  input  logic         tag_clear,
+  input  logic [7:0]   tag_clear_tag,
+  output logic [255:0] outstanding,
+  output logic [3:0]   tag_stale,
+  output logic [3:0]   stale_tags
+);
+
+  localparam int ENTRY = 87;
+
+  logic [ENTRY-1:0] head [4];
+  logic [3:0]       empty;
+  logic [3:0]       request;
+  logic [3:0]       grant;
+  logic             grant_valid;
+  logic [1:0]       grant_slice;
+  logic             load_enable;
+  logic             load;
+
+  logic [ENTRY-1:0] selected;
+  logic [5:0]       selected_tag;
+  logic [7:0]       selected_qp;
+  logic [63:0]      selected_addr;
+  logic [8:0]       selected_len;
+  logic             poll;
+  logic [63:0]      next_addr;
+  logic [8:0]       next_len;
+  logic             out_clk;
+
+  logic [7:0]       request_qp;
+  logic             write_pending;
+  logic [2:0]       write_beats;
+
+  logic [255:0]     set_mask;
+  logic [255:0]     clear_mask;
+  logic [3:0]       outstanding_any;
+  logic [3:0]       stale_mode;
+
+  function automatic logic [255:0] tag_decode(input logic enable, input logic [7:0] tag);
+    logic [15:0] low;
+    logic [15:0] high;
+    for (int i = 0; i < 16; i++) begin
+      low[i] = (tag[3:0] == 4'(i));
+      high[i] = enable && (tag[7:4] == 4'(i));
+    end
+    for (int j = 0; j < 16; j++) begin
+      for (int i = 0; i < 16; i++) begin
+        tag_decode[16 * j + i] = high[j] && low[i];
+      end
+    end
+  endfunction
+
+  // request buffers, which are also the arbiter input registers, emptied while their slice is in reset
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    wqf_credit_buffer #(
+      .WIDTH (ENTRY),
+      .DEPTH (REQ_CREDITS)
+    ) u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .flush       (slice_reset[s]),
+      .test_enable (scan_en),
+      .push        (req_valid[s]),
+      .push_data   ({req_tag[6 * s +: 6], req_qp[8 * s +: 8], req_addr[64 * s +: 64], req_len[9 * s +: 9]}),
+      .pop         (load && grant[s]),
+      .head        (head[s]),
+      .empty       (empty[s])
+    );
+
+    assign request[s] = !empty[s] && !hold[s];
+  end
+
+  // round robin over the slices
+  wqf_rr_arbiter #(
+    .N (4)
+  ) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (request),
+    .advance     (load),
+    .grant       (grant),
+    .grant_valid (grant_valid)
+  );
+
+  always_comb begin
+    grant_slice = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (grant[s]) begin
+        grant_slice = 2'(s);
+      end
+    end
+  end
+
+  assign selected = grant_slice[1] ? (grant_slice[0] ? head[3] : head[2]) : (grant_slice[0] ? head[1] : head[0]);
+  assign selected_tag = selected[86:81];
+  assign selected_qp = selected[80:73];
+  assign selected_addr = selected[72:9];
+  assign selected_len = selected[8:0];
+
+  // hreq_ready only opens the output register and pops the granted buffer
+  assign load_enable = !hreq_valid || hreq_ready;
+  assign load = load_enable && grant_valid;
+
+  // poll slots read the producer record
+  assign poll = selected_tag[5];
+  assign next_addr = poll ? {db_base, grant_slice, selected_qp, 3'b000} : selected_addr;
+  assign next_len = poll ? 9'd8 : selected_len;
+
+  // host request output register
+  wqf_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    hreq_addr <= next_addr;
+    hreq_len <= next_len;
+    hreq_tag <= {grant_slice, selected_tag};
+    request_qp <= selected_qp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreq_valid <= 1'b0;
+    end else if (load_enable) begin
+      hreq_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_credit <= '0;
+    end else begin
+      req_credit <= load ? grant : 4'd0;
+    end
+  end
+
+  // tag table write and outstanding set from the output register, a cycle after the load to keep hreq_ready shallow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= load;
+    end
+  end
+
+  assign write_beats = hreq_tag[5] ? 3'd1 : hreq_len[8:6];
+
+  assign tag_write = write_pending;
+  assign tag_write_tag = hreq_tag;
+  assign tag_write_entry = {45'd0, hreq_tag[7:6], write_beats, hreq_tag[4:0], hreq_tag[5], request_qp};
+
+  // outstanding vector
+  assign set_mask = tag_decode(write_pending, hreq_tag);
+  assign clear_mask = tag_decode(tag_clear, tag_clear_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= (outstanding & ~clear_mask) | set_mask;
+    end
+  end
+
+  // a slice reset turns every outstanding tag of that slice stale until the last one is freed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_any <= '0;
+      stale_mode <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        outstanding_any[s] <= |outstanding[64 * s +: 64];
+        stale_mode[s] <= slice_reset[s] || (stale_mode[s] && outstanding_any[s]);
+      end
+    end
+  end
+
+  assign tag_stale = stale_mode | slice_reset;
+  assign stale_tags = stale_mode & outstanding_any;
+
+endmodule

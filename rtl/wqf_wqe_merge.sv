@@ -1,0 +1,144 @@
+module wqf_wqe_merge #(
+  parameter int WQE_CREDITS = 2
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [3:0]    slice_reset,
+  input  logic [3:0]    hold,
+
+  input  logic [3:0]    slice_wqe_valid,
+  input  logic [31:0]   slice_wqe_qp,
+  input  logic [2047:0] slice_wqe_data,
+  output logic [3:0]    wqe_credit,
+
+  output logic          wqe_valid,
+  input  logic          wqe_ready,
+  output logic [9:0]    wqe_qpn,
+  output logic [511:0]  wqe_data,
+
+  input  logic [3:0]    retire_valid,
+  input  logic [3:0]    retire_drop,
+  input  logic [2:0]    retire_count,
+  output logic [3:0]    stale_retires
+);
+
+  localparam int ENTRY = 8 + 512;
+
+  logic [ENTRY-1:0] head [4];
+  logic [3:0]       request;
+  logic [3:0]       grant;
+  logic             grant_valid;
+  logic [1:0]       grant_slice;
+  logic             load_enable;
+  logic             load;
+  logic [ENTRY-1:0] selected;
+  logic             out_clk;
+  logic             leave_valid;
+
+  // merge buffers, emptied while their slice is in reset
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic empty;
+
+    wqf_credit_buffer #(
+      .WIDTH (ENTRY),
+      .DEPTH (WQE_CREDITS)
+    ) u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .flush       (slice_reset[s]),
+      .test_enable (scan_en),
+      .push        (slice_wqe_valid[s]),
+      .push_data   ({slice_wqe_qp[8 * s +: 8], slice_wqe_data[512 * s +: 512]}),
+      .pop         (load && grant[s]),
+      .head        (head[s]),
+      .empty       (empty)
+    );
+
+    assign request[s] = !empty && !hold[s];
+  end
+
+  // round robin over the slices
+  wqf_rr_arbiter #(
+    .N (4)
+  ) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (request),
+    .advance     (load),
+    .grant       (grant),
+    .grant_valid (grant_valid)
+  );
+
+  always_comb begin
+    grant_slice = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (grant[s]) begin
+        grant_slice = 2'(s);
+      end
+    end
+  end
+
+  assign selected = grant_slice[1] ? (grant_slice[0] ? head[3] : head[2]) : (grant_slice[0] ? head[1] : head[0]);
+
+  // wqe_ready only opens the output register and pops the granted buffer
+  assign load_enable = !wqe_valid || wqe_ready;
+  assign load = load_enable && grant_valid;
+
+  // WQE output register
+  wqf_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    wqe_qpn <= {grant_slice, selected[519:512]};
+    wqe_data <= selected[511:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wqe_valid <= 1'b0;
+      wqe_credit <= '0;
+      leave_valid <= 1'b0;
+    end else begin
+      if (load_enable) begin
+        wqe_valid <= grant_valid;
+      end
+      wqe_credit <= load ? grant : 4'd0;
+      leave_valid <= load;
+    end
+  end
+
+  // reads and atomics sent and not yet retired, counted from the output register a cycle after the load
+  for (genvar s = 0; s < 4; s++) begin : g_count
+    logic [11:0] unretired;
+    logic        stale;
+    logic        increment;
+    logic [2:0]  decrement;
+    logic [12:0] sum;
+    logic [11:0] unretired_next;
+
+    assign increment = leave_valid && (wqe_qpn[9:8] == 2'(s)) && wqe_data[4];
+    assign decrement = (retire_valid[s] || retire_drop[s]) ? retire_count : 3'd0;
+    assign sum = 13'(unretired) + 13'(increment) - 13'(decrement);
+    assign unretired_next = sum[12] ? 12'd0 : sum[11:0];
+
+    // the count left by a slice reset is stale, and the slice stays held until those retires have come back
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unretired <= '0;
+        stale <= 1'b0;
+      end else begin
+        unretired <= unretired_next;
+        stale <= slice_reset[s] || (stale && (unretired != '0));
+      end
+    end
+
+    assign stale_retires[s] = stale && (unretired != '0);
+  end
+
+endmodule
