@@ -400,7 +400,8 @@ with ``rst_n`` to the value given.
 A context access goes to slice ``CTX_QPN[9:8]`` and takes a few tens of core
 cycles. It completes at once with ``reg_err`` set, and has no effect, when that
 slice's ``CLAMP`` or ``SLICE_RESET`` bit is set or the slice is not ready. A
-context write replaces one 32-bit word. Context writes and the block's own
+context write replaces one 32-bit word, except bits 109 (``poll_out``) and
+111 (``waiting``), which keep their value because the block owns them. Context writes and the block's own
 context updates are applied in one order per queue pair, each seeing the result
 of the one before, so a context write to a queue pair in use can be undone by
 the next poll. Software changes a queue pair's ring only while its enable bit
@@ -643,9 +644,15 @@ A WQE read that completes with an error status sets the queue pair's
 ``error`` bit. The queue pair is no longer polled or fetched. Its WQEs before
 the failed one still leave in order. The failed WQE and every later WQE of the
 queue pair already in the cache are discarded without leaving, as their reads
-complete, and the queue pair's chunks and resident entry are then freed. A
-poll that completes with an error status sets the ``error`` bit and fetches
-nothing. Software recovers the queue pair by rewriting its context.
+complete, and the queue pair's chunks and resident entry are then freed. The
+failed WQE is the earliest WQE of the queue pair that a failed read did not
+deliver. A poll that completes with an error status sets the ``error`` bit,
+clears ``waiting`` and fetches nothing. WQEs already fetched or in flight
+still leave in order. Software recovers the queue pair by rewriting its
+context, and does so only once the queue pair holds no chunk and none of its
+WQEs is still on its way to ``wqe_*``, that is after every read of the queue
+pair has completed or timed out at the host controller and the transmit
+pipeline has taken its last WQE.
 
 Where requests meet
 -------------------
