@@ -1,0 +1,15 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= python3
+
+.PHONY: help ci
+
+help:
+	@echo "make ci            the checks that CI runs, ending in a count of passed and failed steps"
+	@echo "make slice-place   slice flow to detailed placement (slice-synth, slice-floorplan, slice-cts too)"
+	@echo "make slice-check   floorplan and scan check of the placed slice"
+	@echo "make slice-early   signoff run --early on the placed slice"
+
+ci:
+	bash scripts/ci.sh
+
+include $(sort $(wildcard mk/*.mk))

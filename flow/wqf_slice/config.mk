@@ -1,0 +1,60 @@
+export DESIGN_NAME = wqf_slice
+export DESIGN_NICKNAME = wqf_slice
+export PLATFORM = asap7
+
+SLICE_FLOW = $(PROJECT_ROOT)/flow/wqf_slice
+export FLOW_COMMON_DIR = $(PROJECT_ROOT)/flow/common
+SLICE_SRAMS = fakeram_256x128 fakeram7_64x256
+
+# sources
+export VERILOG_FILES = $(foreach file,$(SLICE_RTL),$(PROJECT_ROOT)/$(file))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wqf_slice.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA ?= 0
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners and macro views
+export ADDITIONAL_LEFS = $(foreach sram,$(SLICE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SLICE_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan, written by floorplan.py from the synthesized area
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/post_floorplan.tcl
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/release_bands.tcl
+# The WQE pins lie over bank 0, so their port buffers are legalized up to 50 um
+# away, into the datapath channel.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 20}
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/flow_checks.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,2 @@
+source $::env(FLOW_COMMON_DIR)/scan_swap.tcl
+scan_swap {} $::env(REPORTS_DIR)/scan_swap.txt

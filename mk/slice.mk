@@ -1,0 +1,77 @@
+slice_default_goal := $(.DEFAULT_GOAL)
+
+SLICE_WORK ?= build/wqf_slice
+SLICE_THREADS ?= 6
+SLICE_UPTO ?= place
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/wqf_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/wqf_slice/base
+SLICE_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/wqf_slice.json"))["files"]))')
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_STAGES = $(PYTHON_EXE) flow/common/stage.py \
+  --config flow/wqf_slice/config.mk --work $(SLICE_WORK) --threads $(SLICE_THREADS) \
+  --set PROJECT_ROOT=$(CURDIR) \
+  --set PLATFORM_DIR=$(abspath $(SLICE_WORK))/platform/asap7 \
+  --set "DONT_USE_CELLS=$(SLICE_DONT_USE)" \
+  --set "SLICE_RTL=$(SLICE_RTL)" \
+  --track floorplan=flow/common/scan_swap.tcl --track place=flow/common/scan_stitch.tcl \
+  --before "floorplan=openroad -python -exit -threads 1 $(CURDIR)/flow/wqf_slice/floorplan.py \
+    --odb $(abspath $(SLICE_RESULTS))/1_synth.odb --out $(abspath $(SLICE_WORK))/floorplan" \
+  --generated DIE_AREA --generated CORE_AREA --generated MACRO_PLACEMENT_TCL --generated IO_CONSTRAINTS
+
+.PHONY: slice-platform slice-synth slice-floorplan slice-place slice-cts slice-flow slice-check slice-early slice-ir slice-image slice-clean
+
+slice-platform:
+	bash flow/common/platform.sh $(SLICE_WORK)/platform/asap7
+
+slice-flow: slice-platform
+	$(SLICE_STAGES) --upto $(SLICE_UPTO)
+
+slice-synth:
+	$(MAKE) --no-print-directory slice-flow SLICE_UPTO=synth
+	$(PYTHON_EXE) scripts/cell_count.py $(SLICE_REPORTS)/synth_stat.txt
+
+slice-floorplan:
+	$(MAKE) --no-print-directory slice-flow SLICE_UPTO=floorplan
+
+slice-place:
+	$(MAKE) --no-print-directory slice-flow SLICE_UPTO=place
+
+slice-cts:
+	$(MAKE) --no-print-directory slice-flow SLICE_UPTO=cts
+
+# Targets: 54% utilization within 2 points, 2 um halos, a datapath channel of at
+# least 20 um, signals on M6 and below, 8 chains, and each port group on its edge
+# (spans are fractions of the edge from its lower or left end).
+SLICE_SETTINGS ?= flow/wqf_slice/config.mk
+slice-check:
+	openroad -python -exit -threads $(SLICE_THREADS) scripts/check_floorplan.py \
+	  --odb $(SLICE_RESULTS)/3_place.odb \
+	  --settings $(SLICE_SETTINGS) --settings $(SLICE_WORK)/floorplan/floorplan.mk \
+	  --bands $(SLICE_WORK)/floorplan/floorplan.json \
+	  --utilization 54 --tolerance 2 --halo 2 --channel 20 --top-layer M6 --chains 8 \
+	  --group 'right:0.25-1.0:cpl_*,req_*,cfg_*,stat_*' --group 'left:0.0-0.67:wqe_*,ret_*' \
+	  --group 'top:0.25-0.75:clk,rst_n' --group 'bottom:0.0-1.0:scan_*'
+
+slice-early:
+	signoff run signoff/wqf_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+# static drop before routing, at a uniform activity (an estimate, see ir_estimate.tcl)
+SLICE_ACTIVITY ?= 0.2
+slice-ir:
+	PLATFORM_DIR=$(abspath $(SLICE_WORK))/platform/asap7 WQF_IR_DB=$(SLICE_RESULTS)/3_place.odb \
+	  WQF_IR_SDC=constraints/wqf_slice.sdc WQF_ACTIVITY=$(SLICE_ACTIVITY) \
+	  openroad -no_splash -threads $(SLICE_THREADS) -exit flow/wqf_slice/ir_estimate.tcl
+
+slice-image:
+	QT_QPA_PLATFORM=offscreen WQF_IMAGE_DB=$(SLICE_RESULTS)/3_place.odb WQF_IMAGE=$(CURDIR)/runs/wqf_slice_place.png \
+	  openroad -no_splash -threads $(SLICE_THREADS) -exit flow/wqf_slice/image.tcl
+
+slice-clean:
+	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects \
+	  $(SLICE_WORK)/floorplan $(SLICE_WORK)/stamps $(SLICE_WORK)/runner $(SLICE_WORK)/platform
+
+.DEFAULT_GOAL := $(slice_default_goal)
