@@ -140,7 +140,7 @@ module wqf_cache (
 
   assign read_data = read_bank ? ram_rdata[1] : ram_rdata[0];
 
-  // lines of a failed chunk not yet delivered; buffered and just-written lines count as delivered
+  // lines of a failed chunk not yet delivered, counting buffered and just-written lines as delivered
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       fail_mask[l] = !slot_valid[{fail_chunk, l[1:0]}]

@@ -110,7 +110,7 @@ module wqf_ctx #(
     end
   end
 
-  // register access; the held fields stay in the input registers until the acknowledge
+  // register access, whose fields stay in the input registers until the acknowledge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_pending <= 1'b0;
@@ -160,7 +160,7 @@ module wqf_ctx #(
     end
   end
 
-  // context SRAM: read in stage 1, write in stage 2
+  // context SRAM, read in stage 1 and written in stage 2
   assign ram_ce = init_active || start || op_valid;
   assign ram_we = init_active || op_valid;
   assign ram_addr = init_active ? init_count : (op_valid ? op_qp : start_qp);

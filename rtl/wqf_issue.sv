@@ -98,7 +98,7 @@ module wqf_issue #(
   logic [6:0]            pick_slot;
   logic [7:0]            picked_qp;
   logic [ENTRY_BITS-1:0] pick_index;
-  logic [3:0]            credits;
+  logic [1:0]            credits;
   logic                  credit_ok;
 
   wqf_rr_arbiter #(
@@ -127,19 +127,19 @@ module wqf_issue #(
   assign read_slot = pick_slot;
 
   // WQE credits, taken in the pick cycle
-  logic [3:0] credits_next;
+  logic [1:0] credits_next;
 
-  assign credits_next = credits - {3'd0, read_valid} + {3'd0, wqe_credit};
+  assign credits_next = credits - {1'b0, read_valid} + {1'b0, wqe_credit};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 4'd2;
+      credits <= 2'd2;
       credit_ok <= 1'b1;
       pick_valid <= 1'b0;
       pick_qp <= '0;
     end else begin
       credits <= credits_next;
-      credit_ok <= (credits_next != 4'd0);
+      credit_ok <= (credits_next != 2'd0);
       pick_valid <= read_valid;
       if (read_valid) begin
         pick_qp <= picked_qp;
@@ -293,7 +293,6 @@ module wqf_issue #(
   assign new_slot = step_same ? same_slot : next_slot;
   assign new_flags = step_same ? same_flags : next_flags;
 
-
   // a chunk is freed once its last line is consumed and its last beat taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,7 +322,6 @@ module wqf_issue #(
   end
 
   // an error beat stops further fetches for the owner of a chunk still in use
-
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       size_lines[l] = (l[1:0] <= chunk_size[fail_chunk]);
@@ -442,7 +440,6 @@ module wqf_issue #(
   end
 
   // lookup for the operation in stage 2 of the context pipeline
-
   always_comb begin
     res_entry = '0;
     res_take = 1'b0;
@@ -459,7 +456,6 @@ module wqf_issue #(
   assign res_leaving = ((match & step_select) != '0) && (step_list_empty || step_free_pick);
 
   // error updates, lowest entry first, registered toward the context pipeline
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_request <= 1'b0;

@@ -71,7 +71,7 @@ module wqf_issue_entry (
   logic discard_ok;
 
   assign active = valid && !waiting && !empty;
-  assign blocked = head_valid && head_fence && (count != 4'd0);
+  assign blocked = !empty && head_valid && head_fence && (count != 4'd0);
   assign issue_ok = active && head_valid && !discard && !bank_held[slot[0]] && credit_ok && !blocked
                     && !(head_rdat && (count == 4'd15));
   assign discard_ok = active && (head_failed || (discard && head_valid));
@@ -80,14 +80,15 @@ module wqf_issue_entry (
 
   assign no_fetch = discard || failing || (active && head_failed);
   assign want_error = valid && discard && !error_sent;
-  assign can_take = valid && !no_fetch && (chunks < chunk_cap) && !blocked;
+  // the head is unknown in the cycle after a pick, so no chunk is taken then
+  assign can_take = valid && !waiting && !no_fetch && (chunks < chunk_cap) && !blocked;
 
-  // chunk count; the append is a late signal, so it selects last
+  // chunk count, with the late append selected last
   logic [3:0] chunks_kept;
 
   assign chunks_kept = chunks - {3'd0, update && update_consumed};
 
-  // unretired count: the retire applies first, then the pick
+  // unretired count, lowered by the retire before the pick raises it
   logic [3:0] retired;
 
   assign ret_hit = ret_valid && valid && (qp == ret_qp);

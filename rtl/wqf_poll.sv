@@ -101,7 +101,8 @@ module wqf_poll (
   assign pcpl_pi = pending_entry[16:1];
   assign pcpl_error = pending_entry[0];
 
-  // poll slots; a slot is freed by its completion, and a poll also needs a queue place
+  // A slot is freed by its completion, which then waits in the queue. The poll credits count free
+  // slots less queued completions, so the queue never overflows.
   assign slot_free = (poll_credits != 6'd0);
 
   always_ff @(posedge clk) begin
@@ -180,6 +181,7 @@ module wqf_poll (
 
   always_comb begin
     poll_word = op_word;
+
     // a visit that would poll but finds no slot or request place leaves the word as it is
     if (op_kind[KIND_VISIT] && visit_active) begin
       if (skip_count > 12'd1) begin

@@ -60,7 +60,7 @@ module wqf_prefetch #(
   assign enable = op_word[108];
   assign error = op_word[110];
 
-  // read size: up to the next 256-byte boundary, the ring's end and the new work
+  // read size, bounded by the next 256-byte boundary, the ring's end and the new work
   logic        has_work;
   logic        short_read;
   logic [2:0]  room;
@@ -95,7 +95,7 @@ module wqf_prefetch #(
 
   assign next_idx = short_read ? last_pi : room_end;
 
-  // address: ring base plus the index, with a prefix adder and the carry into the upper bits selected
+  // address from the ring base and the index, with a prefix adder for the low bits
   function automatic logic [13:0] add13(input logic [12:0] a, input logic [12:0] b);
     logic [12:0] generate_bits;
     logic [12:0] propagate_bits;
@@ -231,12 +231,13 @@ module wqf_prefetch #(
     end
   end
 
-  // one cycle late, so the fetch decision does not wait on a 256-input OR
+  // One cycle late, so the fetch decision does not wait on a 256-input OR. Held low while the set
+  // is cleared, so its unset bits after power-up reach no control state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_any <= 1'b0;
     end else begin
-      wait_any <= (waiting != '0);
+      wait_any <= !clear_active && (waiting != '0);
     end
   end
 

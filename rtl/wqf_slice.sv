@@ -1,5 +1,5 @@
 module wqf_slice #(
-  parameter int RESIDENT_QPS = 32
+  parameter int RESIDENT_QPS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
