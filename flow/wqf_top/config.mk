@@ -1,0 +1,80 @@
+export DESIGN_NAME = wqf_top
+export DESIGN_NICKNAME = wqf_top
+export PLATFORM = asap7
+
+export PROJECT_ROOT
+TOP_FLOW = $(PROJECT_ROOT)/flow/wqf_top
+export FLOW_COMMON_DIR = $(PROJECT_ROOT)/flow/common
+
+# sources
+# slang black-boxes the slice (its RTL stays in the list for sign-off) and every
+# module named in ADDITIONAL_LIBS.
+export VERILOG_FILES = $(foreach file,$(TOP_RTL),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wqf_top.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export WQF_MODE = flow
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = wqf_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+
+# macros: the slice's views and the tag RAMs
+# The tag RAMs have a typical view only, used at both corners; the SDC derates it by 10%.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/wqf_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# slang elaborates the slice's RTL though it is a black box, so the slice's SRAMs
+# must be known cells too
+SLICE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LIBS += $(SLICE_SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis, at SS; the first Vt named gives the flops and clock buffers
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# corners
+export CORNERS = slow fast
+TAG_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TAG_RAM_LIB) $(SLICE_VIEWS)/wqf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TAG_RAM_LIB) $(SLICE_VIEWS)/wqf_slice_fast.lib
+
+# floorplan, written by floorplan.py from the synthesized areas and the slice's LEF
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/join_vss.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_clamps.tcl
+export PLACE_DENSITY = 0.45
+# Timing-driven global placement stops in its rebuffering (RSZ-2008, no wire step
+# options on a completion net that spans the slices), so repair comes after it.
+export GPL_TIMING_DRIVEN = 0
+# Over the slices only M7 is free, so the placer's congestion estimate counts
+# most of the die as overflowed and its routability passes end where they began;
+# routability is judged by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/flow_checks.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
+export SKIP_REPORT_METRICS ?= 0

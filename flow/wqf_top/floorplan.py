@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+"""Derives the wqf_top floorplan and writes it as ORFS inputs.
+
+The outline is an upright L: a left column of three slices over a bottom band,
+slice 3 at the bottom right, and the hub above slice 3, with the top-right
+quarter notched out for the PCIe controller's replay buffer. Band widths come
+from the wires that cross each band and from the synthesized area of the logic
+placed in it; the slice size and pin sides come from the slice's LEF.
+"""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
+TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
+MAKE_TRACKS = os.path.join(PLATFORM, "openRoad", "make_tracks.tcl")
+
+CHANNEL = 12.0
+POWER_PITCH = 8.0
+SLICE_STRAP_OFFSET = 2.0
+SITE_X = 0.054
+ROW_Y = 0.27
+CORE_MARGIN = 1.08
+ROUTER_ADJUSTMENT = 0.25
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+CELL_LAYERS = ["M2", "M3"]
+BAND_UTILIZATION = 0.5
+CLAMP_STRIP = 4.0
+
+MACRO_HALO = 2.0
+
+# pin lanes: every other track on each layer of a pair
+EDGE_LAYERS = {"vertical_edge": ("M4", "M6"), "horizontal_edge": ("M5", "M7")}
+
+PLACEMENT = {
+    2: ("column", 0, "R0"),
+    1: ("column", 1, "MX"),
+    0: ("column", 2, "MX"),
+    3: ("right", 0, "R0"),
+}
+
+HUB_UNITS = ["wqf_cpl_router", "wqf_req_arb", "wqf_tag_table", "wqf_ret_router"]
+LEFT_UNITS = ["wqf_wqe_merge"]
+BOTTOM_UNITS = ["wqf_regs"]
+
+
+def up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def near(value, step):
+    return round(value / step) * step
+
+
+def read_tracks():
+    directions = {}
+    layer = None
+    for line in open(TECH_LEF):
+        found = re.match(r"\s*LAYER\s+(\S+)", line)
+        if found and not line.strip().endswith(";"):
+            layer = found.group(1)
+        found = re.match(r"\s*DIRECTION\s+(\w+)", line)
+        if found and layer:
+            directions[layer] = found.group(1).lower()
+    tracks = {}
+    for line in open(MAKE_TRACKS):
+        found = re.match(r"make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)", line)
+        if not found:
+            continue
+        layer = found.group(1)
+        if layer not in directions:
+            continue
+        x_offset, x_pitch, y_offset, y_pitch = map(float, found.groups()[1:])
+        entry = tracks.setdefault(layer, {"direction": directions[layer], "lines": 0})
+        entry["lines"] += 1
+        if directions[layer] == "vertical":
+            entry["pitch"], entry["offset"] = x_pitch, x_offset
+        else:
+            entry["pitch"], entry["offset"] = y_pitch, y_offset
+    return tracks
+
+
+def capacity(tracks, direction, layers):
+    total = sum(tracks[l]["lines"] / tracks[l]["pitch"] for l in layers if tracks[l]["direction"] == direction)
+    return total * (1 - ROUTER_ADJUSTMENT)
+
+
+def read_slice_lef(path):
+    text = open(path).read()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = {}
+    for found in re.finditer(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", text, re.S):
+        name, body = found.group(1), found.group(2)
+        use = re.search(r"USE\s+(\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        layer = re.search(r"LAYER\s+(\S+)", body).group(1)
+        rect = [float(v) for v in re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body).groups()]
+        pins[name] = (layer, rect)
+    return width, height, pins
+
+
+def pin_sides(width, height, pins):
+    """The slice's host side (right edge) and WQE side (left edge); clock, reset and scan pins are left out."""
+    sides = {"host": [], "wqe": []}
+    for name, (layer, rect) in pins.items():
+        if re.match(r"(wqe|ret)_", name):
+            sides["wqe"].append((name, layer, rect))
+        elif re.match(r"(cpl|req|cfg|stat)_", name):
+            sides["host"].append((name, layer, rect))
+    summary = {}
+    for side, items in sides.items():
+        xs = [0.5 * (r[0] + r[2]) for _, _, r in items]
+        ys = [0.5 * (r[1] + r[3]) for _, _, r in items]
+        edge = "right" if min(xs) > 0.9 * width else "left" if max(xs) < 0.1 * width else "other"
+        summary[side] = {"count": len(items), "edge": edge, "low": min(ys), "high": max(ys),
+                         "middle": sorted(ys)[len(ys) // 2]}
+    if summary["host"]["edge"] != "right" or summary["wqe"]["edge"] != "left":
+        sys.exit(f"floorplan.py: the slice must have its host-side pins on its right edge and its WQE pins on its left edge, found {summary}")
+    return summary
+
+
+def read_units(stat):
+    """Synthesized area and instance path of each top unit, from Yosys' stat report."""
+    units = {}
+    hierarchy = False
+    for line in open(stat):
+        if line.startswith("=== design hierarchy ==="):
+            hierarchy = True
+            continue
+        if not hierarchy:
+            continue
+        found = re.match(r"\s+(\d+)\s+([\d.E+]+)\s+(\S+)\$wqf_top\.(\S+)$", line)
+        if found:
+            module, path = found.group(3), found.group(4)
+            units.setdefault(module, []).append({"path": path, "cells": int(found.group(1)), "area": float(found.group(2))})
+        found = re.match(r"\s+(\d+)\s+([\d.E+]+)\s+wqf_top$", line)
+        if found:
+            units["wqf_top"] = [{"path": "", "cells": int(found.group(1)), "area": float(found.group(2))}]
+    if "wqf_top" not in units:
+        sys.exit(f"floorplan.py: no design hierarchy in {stat}")
+    return units
+
+
+def unit_area(units, names):
+    found = [u for name in names for u in units.get(name, [])]
+    paths = [u["path"] for u in found]
+    found = [u for u in found if not any(u["path"].startswith(p + ".") for p in paths)]
+    missing = [name for name in names if name not in units]
+    return sum(u["area"] for u in found), [u["path"] for u in found], missing
+
+
+def on_track(tracks, layer, position):
+    entry = tracks[layer]
+    return entry["offset"] + near(position - entry["offset"], entry["pitch"])
+
+
+def snap_macro(tracks, target, size, pins, orient, axis):
+    """Lowest position at or above target that puts the slice's edge pins on the top's tracks.
+
+    axis y snaps the pins on horizontal layers, axis x those on vertical ones. M4
+    and M6 tracks are offset so that a mirrored copy cannot have both on track;
+    the layer with more pins then wins and the other is reported."""
+    direction = "horizontal" if axis == "y" else "vertical"
+    counts = {}
+    samples = {}
+    for name, (layer, rect) in pins.items():
+        if tracks[layer]["direction"] == direction:
+            samples.setdefault(layer, 0.5 * (rect[1] + rect[3]) if axis == "y" else 0.5 * (rect[0] + rect[2]))
+            counts[layer] = counts.get(layer, 0) + 1
+    layers = sorted(samples, key=lambda l: -counts[l])
+    mirrored = orient == "MX" and axis == "y"
+    for keep in range(len(layers), 0, -1):
+        for step in range(0, 2000):
+            position = round(target + step * 0.001, 3)
+            if all(aligned(tracks, layer, position + (size - samples[layer] if mirrored else samples[layer]))
+                   for layer in layers[:keep]):
+                return position, layers[keep:]
+    if not layers:
+        return round(target, 3), []
+    sys.exit("floorplan.py: no on-track position for a slice")
+
+
+def aligned(tracks, layer, position):
+    entry = tracks[layer]
+    offset = (position - entry["offset"]) / entry["pitch"]
+    return abs(offset - round(offset)) < 1e-3
+
+
+def lanes(tracks, layers, start, end):
+    """Pin centres on every other track of two layers, from start toward end."""
+    slots = []
+    sign = 1 if end > start else -1
+    steps = {layer: 2 * tracks[layer]["pitch"] for layer in layers}
+    taken = {layer: 0 for layer in layers}
+    while True:
+        layer = min(layers, key=lambda l: taken[l] * steps[l])
+        position = on_track(tracks, layer, start + sign * (taken[layer] * steps[layer] + tracks[layer]["pitch"]))
+        taken[layer] += 1
+        if (position - end) * sign > 0:
+            return slots
+        slots.append((layer, round(position, 3)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--stat", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    tracks = read_tracks()
+    free_v = capacity(tracks, "vertical", SIGNAL_LAYERS)
+    free_h = capacity(tracks, "horizontal", SIGNAL_LAYERS)
+    rows_h = capacity(tracks, "horizontal", [l for l in SIGNAL_LAYERS if l not in CELL_LAYERS])
+
+    slice_w, slice_h, slice_pins = read_slice_lef(args.lef)
+    sides = pin_sides(slice_w, slice_h, slice_pins)
+    host_wires = sides["host"]["count"]
+    wqe_wires = sides["wqe"]["count"]
+    units = read_units(args.stat)
+
+    merge_area, merge_paths, merge_missing = unit_area(units, LEFT_UNITS)
+    regs_area, regs_paths, regs_missing = unit_area(units, BOTTOM_UNITS)
+    hub_area, hub_paths, hub_missing = unit_area(units, HUB_UNITS)
+    # the tag RAM wrappers hold only the macros, which the hub's height counts apart
+    hub_area -= sum(u["area"] for u in units.get("wqf_tag_ram", []) if any(u["path"].startswith(p + ".") for p in hub_paths))
+    for role, missing in (("left band", merge_missing), ("bottom band", regs_missing)):
+        if missing:
+            sys.exit(f"floorplan.py: the {role} unit {missing} is not in the netlist")
+    if not hub_paths:
+        sys.exit("floorplan.py: no hub unit in the netlist")
+
+    # first estimate of the height, for the left band's logic depth
+    height_guess = 3 * slice_h + 2 * CHANNEL + 40.0
+
+    # left band: the WQE buses of two slices pass the merge, which lives in the band
+    left_wires = 2 * wqe_wires
+    left_for_wires = left_wires / free_v
+    left_for_logic = merge_area / (height_guess * BAND_UTILIZATION)
+    left = round(up(max(left_for_wires, left_for_logic) + CLAMP_STRIP / 2, SITE_X * 10), 3)
+
+    # right strip and notch band: one slice's host side each, running upright
+    strip_for_wires = host_wires / free_v
+    strip = round(up(strip_for_wires, SITE_X * 10), 3)
+    notch_band = strip
+
+    # bottom band: slice 3's WQE bus runs across it over the register port's rows,
+    # and slice 2 stands high enough for half its host pins to face the hub; the
+    # rest climb the channel beside slice 3
+    bottom_for_wires = wqe_wires / rows_h + regs_area / (slice_w * BAND_UTILIZATION)
+    bottom_for_pins = slice_h + CORE_MARGIN - sides["host"]["middle"]
+    bottom = round(up(max(bottom_for_wires, bottom_for_pins), ROW_Y), 3)
+
+    # columns and rows of the L
+    # slice 3 stands on the column's M9 strap lattice, so that VSS joins
+    # between grids along straight straps; its channel shrinks to fit
+    column_x = left
+    pitch, channel_x = power_lattice(slice_w)
+    right_x = round(column_x + slice_w + channel_x, 3)
+    width = round(up(right_x + slice_w + strip, SITE_X), 3)
+    column_y = [bottom]
+    for _ in range(2):
+        column_y.append(column_y[-1] + slice_h + CHANNEL)
+
+    # hub: above slice 3, up to where slice 1's host pins end
+    hub_x = column_x + slice_w
+    hub_y = CORE_MARGIN + slice_h + 0.2
+    hub_w = width - hub_x
+    tag_h = 33.6
+    hub_for_logic = hub_y + hub_area / (hub_w * BAND_UTILIZATION) + tag_h + 2 * MACRO_HALO
+    hub_for_pins = column_y[1] + slice_h - sides["host"]["middle"]
+    hub_top = round(up(max(hub_for_logic, hub_for_pins), ROW_Y), 3)
+    notch_x = round(up(hub_x + notch_band, SITE_X), 3)
+
+    # slices, on the top's tracks and inside the core
+    m = CORE_MARGIN
+    # each column slice is aimed a little low, so that snapping up to the tracks
+    # keeps the channel under it within 12 um
+    slices = {}
+    below = None
+    for index, (where, row, orient) in sorted(PLACEMENT.items(), key=lambda item: (item[1][0], item[1][1])):
+        x = column_x if where == "column" else right_x
+        if where != "column":
+            y = m
+        elif below is None:
+            y = column_y[0]
+        else:
+            y = below + slice_h + CHANNEL - 0.128
+        y, off_track = snap_macro(tracks, y, slice_h, slice_pins, orient, "y")
+        if where == "column":
+            below = y
+        x, off_track_x = snap_macro(tracks, x, slice_w, slice_pins, orient, "x")
+        off_track += off_track_x
+        if orient == "MX":
+            host = (y + slice_h - sides["host"]["high"], y + slice_h - sides["host"]["low"])
+            wqe = (y + slice_h - sides["wqe"]["high"], y + slice_h - sides["wqe"]["low"])
+        else:
+            host = (y + sides["host"]["low"], y + sides["host"]["high"])
+            wqe = (y + sides["wqe"]["low"], y + sides["wqe"]["high"])
+        slices[index] = {"x": round(x, 3), "y": y, "orient": orient, "host_pins": host, "wqe_pins": wqe,
+                         "off_track_layers": off_track}
+    height = round(up(max(where["y"] for where in slices.values()) + slice_h + m, ROW_Y), 3)
+
+    die = [(0, 0), (width, 0), (width, hub_top), (notch_x, hub_top), (notch_x, height), (0, height)]
+    core = [(m, m), (width - m, m), (width - m, hub_top - m), (notch_x - m, hub_top - m), (notch_x - m, height - m), (m, height - m)]
+    core = [(near(x, SITE_X) if x > m else x, near(y, ROW_Y) if y > m else y) for x, y in core]
+
+    # tag RAMs in the hub, pins (left edge) toward the hub's logic
+    tag_y = near(hub_y + 0.5 * (hub_top - hub_y - tag_h), ROW_Y)
+    tag_x0 = near(hub_x + 0.55 * hub_w, SITE_X)
+    tag_rams = [(tag_x0, tag_y), (near(tag_x0 + 8.36 + 20.0, SITE_X), tag_y)]
+
+    # pins
+    pins = []
+    merge_centre = 0.5 * height
+    pins.append({"ports": ["wqe_*", "ret_*"], "edge": "vertical_edge", "at": 0.0, "inward": 1,
+                 "from": merge_centre - 40.0, "to": merge_centre + 40.0})
+    pins.append({"ports": ["hcpl_*"], "edge": "horizontal_edge", "at": hub_top, "inward": -1,
+                 "from": near(notch_x + 0.5 * (width - notch_x) - 30.0, 0.001), "to": width - m})
+    pins.append({"ports": ["hreq_*", "clk", "rst_n"], "edge": "vertical_edge", "at": notch_x, "inward": -1,
+                 "from": hub_top + 1.0, "to": hub_top + 12.0})
+    pins.append({"ports": ["reg_*", "rst_reg_n"], "edge": "horizontal_edge", "at": 0.0, "inward": 1,
+                 "from": column_x + 0.5 * slice_w - 10.0, "to": column_x + slice_w})
+    # each slice's chains at the die edge nearest that slice; the top's chains and
+    # the test controls beside the register port
+    for index, where in sorted(slices.items()):
+        bits = [f"scan_{kind}\\[{8 * index + bit}\\]" for kind in ("in", "out") for bit in range(8)]
+        if index == 3:
+            pins.append({"ports": bits, "edge": "horizontal_edge", "at": 0.0, "inward": 1,
+                         "from": where["x"] + 10.0, "to": where["x"] + 30.0})
+        elif where["orient"] == "MX":
+            pins.append({"ports": bits, "edge": "vertical_edge", "at": 0.0, "inward": 1,
+                         "from": where["y"] + slice_h - 25.0, "to": where["y"] + slice_h - 5.0})
+        else:
+            pins.append({"ports": bits, "edge": "vertical_edge", "at": 0.0, "inward": 1,
+                         "from": where["y"] + 5.0, "to": where["y"] + 25.0})
+    pins.append({"ports": ["scan_*"], "edge": "horizontal_edge", "at": 0.0, "inward": 1,
+                 "from": column_x + 0.5 * slice_w - 12.0, "to": column_x + 2.0})
+
+    plan = {
+        "generated_by": "flow/wqf_top/floorplan.py",
+        "inputs": {"slice_lef": args.lef, "stat": args.stat},
+        "tracks_per_um": {"vertical_free": round(free_v, 1), "horizontal_free": round(free_h, 1),
+                          "horizontal_over_rows": round(rows_h, 1)},
+        "slice": {"width": slice_w, "height": slice_h, "host_pins": host_wires, "wqe_pins": wqe_wires,
+                  "host_span": [sides["host"]["low"], sides["host"]["high"]],
+                  "wqe_span": [sides["wqe"]["low"], sides["wqe"]["high"]]},
+        "areas_um2": {"merge": merge_area, "regs": regs_area, "hub": hub_area,
+                      "top": units["wqf_top"][0]["area"], "top_cells": units["wqf_top"][0]["cells"]},
+        "hub_units_missing": hub_missing,
+        "derivation": {
+            "left_band": {"wires": left_wires, "for_wires": round(left_for_wires, 2),
+                          "for_logic": round(left_for_logic, 2), "clamp_strip": CLAMP_STRIP, "width": left},
+            "right_strip": {"wires": host_wires, "for_wires": round(strip_for_wires, 2), "width": strip},
+            "notch_band": {"wires": host_wires, "width": notch_band},
+            "bottom_band": {"wires": wqe_wires, "for_wires_and_logic": round(bottom_for_wires, 2),
+                            "for_slice2_host_pins": round(bottom_for_pins, 2), "height": bottom},
+            "hub": {"for_logic": round(hub_for_logic, 2), "for_slice1_host_pins": round(hub_for_pins, 2),
+                    "top": hub_top},
+        },
+        "die": die, "core": core, "width": width, "height": height,
+        "aspect": round(height / width, 3),
+        "notch_area_pct": round(100 * (width - notch_x) * (height - hub_top) / (width * height), 1),
+        "channel": CHANNEL,
+        "channel_slice2_slice3": round(channel_x, 3),
+        "power_pitch": pitch,
+        "slices": {f"u_slice{k}": v for k, v in sorted(slices.items())},
+        "tag_rams": tag_rams,
+        "pins": pins,
+    }
+    os.makedirs(args.out, exist_ok=True)
+    json.dump(plan, open(os.path.join(args.out, "floorplan.json"), "w"), indent=1)
+    write_make(plan, args.out)
+    write_macros(plan, args.out)
+    write_footprint(plan, tracks, args.out)
+    summary(plan)
+
+
+def polygon(points):
+    return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+
+
+def power_lattice(slice_w):
+    """M8/M9 strap pitch (on the M9 track grid, near 8 um) that puts the channel at 12 um, else a narrower channel."""
+    step = 0.08
+    span = round((slice_w + CHANNEL) / step)
+    candidates = [k * step for k in range(75, 126) if span % k == 0]
+    if candidates:
+        pitch = min(candidates, key=lambda p: abs(p - POWER_PITCH))
+        return round(pitch, 3), CHANNEL
+    return POWER_PITCH, CHANNEL - (slice_w + CHANNEL) % POWER_PITCH
+
+
+def write_make(plan, out):
+    core_x = plan["core"][0][0]
+    pitch = plan["power_pitch"]
+    m9_offset = (plan["slices"]["u_slice2"]["x"] + SLICE_STRAP_OFFSET - core_x) % pitch
+    with open(os.path.join(out, "floorplan.mk"), "w") as f:
+        f.write(f"# generated by flow/wqf_top/floorplan.py\n")
+        f.write(f"export DIE_AREA = {polygon(plan['die'])}\n")
+        f.write(f"export CORE_AREA = {polygon(plan['core'])}\n")
+        f.write(f"export WQF_POWER_PITCH = {pitch}\n")
+        f.write(f"export WQF_SLICE_STRAP_OFFSET = {SLICE_STRAP_OFFSET}\n")
+        f.write(f"export WQF_TOP_M9_OFFSET = {m9_offset:.3f}\n")
+
+
+def write_macros(plan, out):
+    with open(os.path.join(out, "macros.tcl"), "w") as f:
+        f.write("# generated by flow/wqf_top/floorplan.py\n")
+        f.write("set block [ord::get_db_block]\n\n")
+        f.write("# slices, by the copy number in their instance names\n")
+        f.write("set slices {}\nforeach inst [$block getInsts] {\n")
+        f.write("  if {[[$inst getMaster] getName] eq \"wqf_slice\"} {\n")
+        f.write("    regexp {([0-9]+)[^0-9]*$} [$inst getName] -> copy\n")
+        f.write("    dict set slices $copy [$inst getName]\n  }\n}\n")
+        f.write("if {[dict size $slices] != 4} {\n  error \"macros.tcl: expected four wqf_slice instances, found [dict size $slices]\"\n}\n")
+        for name, where in plan["slices"].items():
+            copy = name[-1]
+            f.write(f"place_macro -macro_name [dict get $slices {copy}] -location {{{where['x']:.3f} {where['y']:.3f}}} -orientation {where['orient']}\n")
+        f.write("\n# tag RAMs in the hub\n")
+        f.write("set rams [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq \"fakeregfile_128x64\" ? [$inst getName] : [continue]}}]]\n")
+        f.write(f"if {{[llength $rams] != {len(plan['tag_rams'])}}} {{\n  error \"macros.tcl: expected {len(plan['tag_rams'])} fakeregfile_128x64 instances, found [llength $rams]\"\n}}\n")
+        for k, (x, y) in enumerate(plan["tag_rams"]):
+            f.write(f"place_macro -macro_name [lindex $rams {k}] -location {{{x:.3f} {y:.3f}}} -orientation R0\n")
+
+
+def write_footprint(plan, tracks, out):
+    lines = ["# generated by flow/wqf_top/floorplan.py", "set block [ord::get_db_block]", "set tech [ord::get_db_tech]",
+             "set dbu [$tech getDbUnitsPerMicron]", ""]
+
+    lines.append("# notch: no routing outside the L")
+    x0, y0 = plan["die"][3]
+    x1, y1 = plan["width"], plan["height"]
+    lines.append("foreach layer [$tech getLayers] {")
+    lines.append("  if {[$layer getType] ne \"ROUTING\"} continue")
+    lines.append(f"  odb::dbObstruction_create $block $layer [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] [expr {{round({x1:.3f} * $dbu)}}] [expr {{round({y1:.3f} * $dbu)}}]")
+    lines.append("}")
+    lines.append("")
+
+    lines.append("# pins, by port name patterns, in bit order along each edge")
+    lines.append("proc wqf_ports {block patterns} {")
+    lines.append("  set found {}")
+    lines.append("  foreach bterm [$block getBTerms] {")
+    lines.append("    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue")
+    lines.append("    foreach pattern $patterns {")
+    lines.append("      if {[string match $pattern [$bterm getName]]} {")
+    lines.append("        lappend found [$bterm getName]")
+    lines.append("        break")
+    lines.append("      }")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  return [lsort -dictionary $found]")
+    lines.append("}")
+    lines.append("set placed {}")
+    for group in plan["pins"]:
+        layers = EDGE_LAYERS[group["edge"]]
+        lines.append(f"set ports [wqf_ports $block {{{' '.join('{' + port + '}' for port in group['ports'])}}}]")
+        lines.append("set ports [lmap port $ports {expr {$port in $placed ? [continue] : $port}}]")
+        lines.append("set count [llength $ports]")
+        slots = lanes(tracks, layers, group["from"], group["to"])
+        lines.append(f"set slots {{{' '.join(f'{l}:{p}' for l, p in slots)}}}")
+        lines.append(f"if {{$count > [llength $slots]}} {{ error \"footprint.tcl: $count pins for {len(slots)} slots\" }}")
+        lines.append("set first [expr {([llength $slots] - $count) / 2}]")
+        depth = 0.4
+        if group["edge"] == "vertical_edge":
+            centre = group["at"] + group["inward"] * depth / 2
+            lines.append("foreach port $ports slot [lrange $slots $first [expr {$first + $count - 1}]] {")
+            lines.append("  lassign [split $slot :] layer position")
+            lines.append("  set thick [expr {$layer eq \"M4\" ? 0.024 : 0.032}]")
+            lines.append(f"  place_pin -pin_name $port -layer $layer -location [list {centre:.3f} $position] -pin_size [list {depth} $thick]")
+            lines.append("  lappend placed $port")
+            lines.append("}")
+        else:
+            centre = group["at"] + group["inward"] * depth / 2
+            lines.append("foreach port $ports slot [lrange $slots $first [expr {$first + $count - 1}]] {")
+            lines.append("  lassign [split $slot :] layer position")
+            lines.append("  set thick [expr {$layer eq \"M5\" ? 0.024 : 0.032}]")
+            lines.append(f"  place_pin -pin_name $port -layer $layer -location [list $position {centre:.3f}] -pin_size [list $thick {depth}]")
+            lines.append("  lappend placed $port")
+            lines.append("}")
+    lines.append("set unplaced [lmap port [wqf_ports $block *] {expr {$port in $placed ? [continue] : $port}}]")
+    lines.append("if {[llength $unplaced]} {")
+    lines.append("  error \"footprint.tcl: no edge for [llength $unplaced] ports: [lrange $unplaced 0 9]\"")
+    lines.append("}")
+    lines.append("")
+
+    open(os.path.join(out, "footprint.tcl"), "w").write("\n".join(lines) + "\n")
+
+
+def summary(plan):
+    d = plan["derivation"]
+    print(f"die {plan['width']:.2f} x {plan['height']:.2f} um (height/width {plan['aspect']}), notch {plan['notch_area_pct']}% of the box")
+    print(f"left band {d['left_band']['width']:.2f} um: {d['left_band']['wires']} wires need {d['left_band']['for_wires']} um, merge logic {d['left_band']['for_logic']} um")
+    print(f"right strip and notch band {d['right_strip']['width']:.2f} um: {d['right_strip']['wires']} wires need {d['right_strip']['for_wires']} um")
+    print(f"bottom band {d['bottom_band']['height']:.2f} um: wires and logic {d['bottom_band']['for_wires_and_logic']} um, slice 2 host pins {d['bottom_band']['for_slice2_host_pins']} um")
+    print(f"hub top {d['hub']['top']:.2f} um: logic {d['hub']['for_logic']} um, slice 1 host pins {d['hub']['for_slice1_host_pins']} um")
+    for name, where in plan["slices"].items():
+        print(f"{name} {where['orient']} at ({where['x']:.3f}, {where['y']:.3f})")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,97 @@
+top_default_goal := $(.DEFAULT_GOAL)
+
+TOP_WORK ?= build/wqf_top
+TOP_THREADS ?= 4
+TOP_UPTO ?= place
+TOP_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/wqf_top/base
+TOP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/wqf_top.json"))["files"]))')
+
+# slice views for the top: written from the slice's placed database for the
+# first placement, later from its routed one (WQF_SLICE_DB)
+WQF_SLICE_DB ?= build/wqf_slice/results/asap7/wqf_slice/base/3_place.odb
+WQF_SLICE_SDC ?= constraints/wqf_slice.sdc
+WQF_SLICE_PLATFORM ?= build/wqf_slice/platform/asap7
+TOP_SLICE_VIEWS ?= $(TOP_WORK)/slice
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
+  --config flow/wqf_top/config.mk --work $(TOP_WORK) --threads $(TOP_THREADS) \
+  --set PROJECT_ROOT=$(CURDIR) \
+  --set PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 \
+  --set "DONT_USE_CELLS=$(TOP_DONT_USE)" \
+  --set "TOP_RTL=$(TOP_RTL)" \
+  --set SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  --track floorplan=flow/common/scan_swap.tcl --track floorplan=flow/wqf_top/floorplan.py \
+  --track place=flow/common/scan_stitch.tcl --track place=flow/wqf_top/place_clamps.tcl \
+  --before "floorplan=$(PYTHON_EXE) $(CURDIR)/flow/wqf_top/floorplan.py \
+    --lef $(abspath $(TOP_SLICE_VIEWS))/wqf_slice.lef --stat $(abspath $(TOP_REPORTS))/synth_stat.txt \
+    --out $(abspath $(TOP_WORK))/floorplan" \
+  --generated DIE_AREA --generated CORE_AREA --generated WQF_POWER_PITCH \
+  --generated WQF_SLICE_STRAP_OFFSET --generated WQF_TOP_M9_OFFSET
+
+.PHONY: top-platform top-slice-views top-flow top-synth top-floorplan top-bumps top-place top-cts top-early top-image top-clean
+
+top-platform:
+	bash flow/common/platform.sh $(TOP_WORK)/platform/asap7
+
+# One openroad session a corner. The database is copied first, so that a slice run
+# in progress cannot change it halfway, and new views make every stage run again:
+# the stage runner does not follow files inside the build folder.
+top-slice-views:
+	test -f $(WQF_SLICE_DB) || { echo "top-slice-views: $(WQF_SLICE_DB) is missing: build the slice's placement first"; exit 1; }
+	mkdir -p $(TOP_SLICE_VIEWS)
+	cp $(WQF_SLICE_DB) $(TOP_SLICE_VIEWS)/wqf_slice.odb
+	for corner in slow fast typ; do \
+	  WQF_SLICE_DB=$(TOP_SLICE_VIEWS)/wqf_slice.odb WQF_SLICE_SDC=$(WQF_SLICE_SDC) WQF_VIEW_CORNER=$$corner \
+	  WQF_SLICE_PLATFORM=$(WQF_SLICE_PLATFORM) WQF_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/slice_views.tcl \
+	    > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_SLICE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	rm -f $(TOP_WORK)/stamps/*.sha256
+
+top-flow: top-platform
+	test -f $(TOP_SLICE_VIEWS)/wqf_slice.lef || { echo "top-flow: no slice views in $(TOP_SLICE_VIEWS): run top-slice-views"; exit 1; }
+	$(TOP_STAGES) --upto $(TOP_UPTO)
+
+# the synthesized netlist is left at $(TOP_WORK)/wqf_top_synth.v for 'signoff run --early'
+top-synth:
+	$(MAKE) --no-print-directory top-flow TOP_UPTO=synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/wqf_top_synth.v
+	$(PYTHON_EXE) scripts/cell_count.py $(TOP_REPORTS)/synth_stat.txt
+	$(PYTHON_EXE) flow/wqf_top/cell_count.py $(TOP_REPORTS)/synth_stat.txt \
+	  --slice-stat build/wqf_slice/reports/asap7/wqf_slice/base/synth_stat.txt
+
+top-floorplan:
+	$(MAKE) --no-print-directory top-flow TOP_UPTO=floorplan
+	$(MAKE) --no-print-directory top-bumps
+
+# sign-off's feed points at the bumps, from the grid on the floorplan
+top-bumps:
+	WQF_BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb WQF_BUMP_TOML=signoff/wqf_top.power.toml \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/bumps.tcl
+
+top-place:
+	$(MAKE) --no-print-directory top-flow TOP_UPTO=place
+	$(MAKE) --no-print-directory top-image
+
+top-cts:
+	$(MAKE) --no-print-directory top-flow TOP_UPTO=cts
+
+top-early:
+	signoff run signoff/wqf_top.toml --early $(if $(wildcard $(TOP_RESULTS)/3_place.odb),$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/wqf_top_synth.v)
+
+TOP_IMAGE_STAGE ?= 3_place
+top-image:
+	WQF_IMAGE_DB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb WQF_IMAGE_BOXES=$(TOP_WORK)/$(TOP_IMAGE_STAGE).boxes \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/image.tcl > $(TOP_WORK)/image.log 2>&1 || { tail -20 $(TOP_WORK)/image.log; exit 1; }
+	$(PYTHON_EXE) flow/wqf_top/image.py $(TOP_WORK)/$(TOP_IMAGE_STAGE).boxes runs/wqf_top_$(subst 3_,,$(TOP_IMAGE_STAGE)).png
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
+	  $(TOP_WORK)/floorplan $(TOP_WORK)/stamps $(TOP_WORK)/runner $(TOP_WORK)/platform
+
+.DEFAULT_GOAL := $(top_default_goal)
