@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of a level's flow, at the slow corner (SS) for setup and
+the fast corner (FF) for hold, in the functional mode, with scan flops and
+clock gates in, 5% derates and the specification's uncertainties. Clocks are
+ideal before the clock tree. Figures that rest on the SRAMs' typical-only
+views are estimates. A record of each run that decided something follows the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - s1
+     - ``wqf_slice``
+     - snapshot of 07:00, ``RESIDENT_QPS`` 32
+     - detailed placement
+     - -255
+     - -367
+     - -8.5 (FF, before the tree)
+     - not routed
+     - not routed
+     - core 163.1 um square, 54.3% utilization
+     - 51,199 placed, 3,046 taps and end caps
+   * - t1
+     - ``wqf_top``
+     - 84ce0ea with the slice of s1
+     - detailed placement
+     - -670
+     - -431
+     - +12
+     - not routed
+     - not routed
+     - L in a 380.7 x 574.8 um box
+     - 32,627 at synthesis
+
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`.
