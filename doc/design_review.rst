@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work, by
 reviewers who had no part in it. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show. R1 to R9
-are the faults of that review. The changed architecture was reviewed again in
-the same way, which gave S1 to S6. Every fault is fixed in the Specification
+are the faults of that review. A second reading of the plan against the
+requirements gave S1 to S6. Every fault is fixed in the Specification
 and the Interface chapters. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
