@@ -49,9 +49,9 @@ if {$wqf_mode eq "shift_off"} {
 
 # clamps
 # func_off holds every clamp closed, as SLICE_CTRL.CLAMP does for all four slices while their rail is down;
-# the enable enters each clamp at its u_pass inverter
+# the enable enters each clamp group at its u_pass inverter, after the group's copy of CLAMP and the test-mode select
 if {$wqf_mode eq "func_off"} {
-  set_case_analysis 1 [get_pins u_clamp*/u_pass/A]
+  set_case_analysis 1 [get_pins u_clamp*/g_group*.u_pass/A]
 }
 
 # ports

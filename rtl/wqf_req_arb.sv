@@ -30,7 +30,8 @@ module wqf_req_arb #(
   input  logic [7:0]   tag_clear_tag,
   output logic [255:0] outstanding,
   output logic [3:0]   tag_stale,
-  output logic [3:0]   stale_tags
+  output logic [3:0]   stale_tags,
+  output logic [3:0]   stale_tags_next
 );
 
   localparam int ENTRY = 87;
@@ -62,6 +63,8 @@ module wqf_req_arb #(
   logic [255:0]     clear_mask;
   logic [3:0]       outstanding_any;
   logic [3:0]       stale_mode;
+  logic [3:0]       stale_mode_next;
+  logic [3:0]       slice_outstanding;
 
   function automatic logic [255:0] tag_decode(input logic enable, input logic [7:0] tag);
     logic [15:0] low;
@@ -192,19 +195,26 @@ module wqf_req_arb #(
   end
 
   // a slice reset turns every outstanding tag of that slice stale until the last one is freed
+  for (genvar s = 0; s < 4; s++) begin : g_slice_outstanding
+    assign slice_outstanding[s] = |outstanding[64 * s +: 64];
+  end
+
+  assign stale_mode_next = slice_reset | (stale_mode & outstanding_any);
+  assign stale_tags_next = stale_mode_next & slice_outstanding;
+
+  // stale_tags is registered from the next state, so that the hold it feeds starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_any <= '0;
       stale_mode <= '0;
+      stale_tags <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        outstanding_any[s] <= |outstanding[64 * s +: 64];
-        stale_mode[s] <= slice_reset[s] || (stale_mode[s] && outstanding_any[s]);
-      end
+      outstanding_any <= slice_outstanding;
+      stale_mode <= stale_mode_next;
+      stale_tags <= stale_tags_next;
     end
   end
 
   assign tag_stale = stale_mode | slice_reset;
-  assign stale_tags = stale_mode & outstanding_any;
 
 endmodule

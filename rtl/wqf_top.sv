@@ -43,8 +43,6 @@ module wqf_top (
   output logic [36:0]  scan_out
 );
 
-  localparam int SLICE_OUTPUTS = 651;
-
   logic          core_rst_n;
   logic          reg_rst_n;
   logic          core_ready;
@@ -52,8 +50,8 @@ module wqf_top (
 
   logic [3:0]    clamp;
   logic [3:0]    slice_reset;
-  logic [3:0]    clamp_enable;
   logic [3:0]    stale_tags;
+  logic [3:0]    stale_tags_next;
   logic [3:0]    stale_retires;
   logic [3:0]    draining;
   logic [3:0]    hold;
@@ -152,9 +150,6 @@ module wqf_top (
   // slice hold while in reset or draining
   assign draining = stale_tags | stale_retires;
   assign hold = slice_reset | draining;
-
-  // clamp enables
-  assign clamp_enable = scan_mode ? {4{scan_slice_off}} : clamp;
 
   // slices
   wqf_slice u_slice0 (
@@ -314,52 +309,162 @@ module wqf_top (
   );
 
   // isolation of every slice output, in the always-on domain
+  // Each clamp serves one side of its slice, where its gates are placed. The WQE outputs and the lower four scan
+  // outputs are on the left, and the request and status outputs and the upper four scan outputs on the right.
   wqf_clamp #(
-    .WIDTH (SLICE_OUTPUTS)
-  ) u_clamp0 (
-    .enable   (clamp_enable[0]),
-    .data_in  ({raw_scan_out[0 +: 8], raw_stat_ready[0], raw_stat_rdata[0 +: 32], raw_stat_ack[0],
-                raw_wqe_data[0 +: 512], raw_wqe_qp[0 +: 8], raw_wqe_valid[0],
-                raw_req_len[0 +: 9], raw_req_addr[0 +: 64], raw_req_qp[0 +: 8], raw_req_tag[0 +: 6], raw_req_valid[0]}),
-    .data_out ({scan_out[0 +: 8], slice_stat_ready[0], slice_stat_rdata[0 +: 32], slice_stat_ack[0],
-                slice_wqe_data[0 +: 512], slice_wqe_qp[0 +: 8], slice_wqe_valid[0],
-                slice_req_len[0 +: 9], slice_req_addr[0 +: 64], slice_req_qp[0 +: 8], slice_req_tag[0 +: 6], slice_req_valid[0]})
+    .WIDTH (525),
+    .GROUP (66)
+  ) u_clamp0_wqe (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[0]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[0 +: 4], raw_wqe_data[0 +: 512], raw_wqe_qp[0 +: 8], raw_wqe_valid[0]}),
+    .data_out  ({scan_out[0 +: 4], slice_wqe_data[0 +: 512], slice_wqe_qp[0 +: 8], slice_wqe_valid[0]})
   );
 
   wqf_clamp #(
-    .WIDTH (SLICE_OUTPUTS)
-  ) u_clamp1 (
-    .enable   (clamp_enable[1]),
-    .data_in  ({raw_scan_out[8 +: 8], raw_stat_ready[1], raw_stat_rdata[32 +: 32], raw_stat_ack[1],
-                raw_wqe_data[512 +: 512], raw_wqe_qp[8 +: 8], raw_wqe_valid[1],
-                raw_req_len[9 +: 9], raw_req_addr[64 +: 64], raw_req_qp[8 +: 8], raw_req_tag[6 +: 6], raw_req_valid[1]}),
-    .data_out ({scan_out[8 +: 8], slice_stat_ready[1], slice_stat_rdata[32 +: 32], slice_stat_ack[1],
-                slice_wqe_data[512 +: 512], slice_wqe_qp[8 +: 8], slice_wqe_valid[1],
-                slice_req_len[9 +: 9], slice_req_addr[64 +: 64], slice_req_qp[8 +: 8], slice_req_tag[6 +: 6], slice_req_valid[1]})
+    .WIDTH (88),
+    .GROUP (44)
+  ) u_clamp0_req (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[0]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_req_len[0 +: 9], raw_req_addr[0 +: 64], raw_req_qp[0 +: 8], raw_req_tag[0 +: 6], raw_req_valid[0]}),
+    .data_out  ({slice_req_len[0 +: 9], slice_req_addr[0 +: 64], slice_req_qp[0 +: 8], slice_req_tag[0 +: 6], slice_req_valid[0]})
   );
 
   wqf_clamp #(
-    .WIDTH (SLICE_OUTPUTS)
-  ) u_clamp2 (
-    .enable   (clamp_enable[2]),
-    .data_in  ({raw_scan_out[16 +: 8], raw_stat_ready[2], raw_stat_rdata[64 +: 32], raw_stat_ack[2],
-                raw_wqe_data[1024 +: 512], raw_wqe_qp[16 +: 8], raw_wqe_valid[2],
-                raw_req_len[18 +: 9], raw_req_addr[128 +: 64], raw_req_qp[16 +: 8], raw_req_tag[12 +: 6], raw_req_valid[2]}),
-    .data_out ({scan_out[16 +: 8], slice_stat_ready[2], slice_stat_rdata[64 +: 32], slice_stat_ack[2],
-                slice_wqe_data[1024 +: 512], slice_wqe_qp[16 +: 8], slice_wqe_valid[2],
-                slice_req_len[18 +: 9], slice_req_addr[128 +: 64], slice_req_qp[16 +: 8], slice_req_tag[12 +: 6], slice_req_valid[2]})
+    .WIDTH (38),
+    .GROUP (38)
+  ) u_clamp0_status (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[0]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[4 +: 4], raw_stat_ready[0], raw_stat_rdata[0 +: 32], raw_stat_ack[0]}),
+    .data_out  ({scan_out[4 +: 4], slice_stat_ready[0], slice_stat_rdata[0 +: 32], slice_stat_ack[0]})
   );
 
   wqf_clamp #(
-    .WIDTH (SLICE_OUTPUTS)
-  ) u_clamp3 (
-    .enable   (clamp_enable[3]),
-    .data_in  ({raw_scan_out[24 +: 8], raw_stat_ready[3], raw_stat_rdata[96 +: 32], raw_stat_ack[3],
-                raw_wqe_data[1536 +: 512], raw_wqe_qp[24 +: 8], raw_wqe_valid[3],
-                raw_req_len[27 +: 9], raw_req_addr[192 +: 64], raw_req_qp[24 +: 8], raw_req_tag[18 +: 6], raw_req_valid[3]}),
-    .data_out ({scan_out[24 +: 8], slice_stat_ready[3], slice_stat_rdata[96 +: 32], slice_stat_ack[3],
-                slice_wqe_data[1536 +: 512], slice_wqe_qp[24 +: 8], slice_wqe_valid[3],
-                slice_req_len[27 +: 9], slice_req_addr[192 +: 64], slice_req_qp[24 +: 8], slice_req_tag[18 +: 6], slice_req_valid[3]})
+    .WIDTH (525),
+    .GROUP (66)
+  ) u_clamp1_wqe (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[1]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[8 +: 4], raw_wqe_data[512 +: 512], raw_wqe_qp[8 +: 8], raw_wqe_valid[1]}),
+    .data_out  ({scan_out[8 +: 4], slice_wqe_data[512 +: 512], slice_wqe_qp[8 +: 8], slice_wqe_valid[1]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (88),
+    .GROUP (44)
+  ) u_clamp1_req (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[1]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_req_len[9 +: 9], raw_req_addr[64 +: 64], raw_req_qp[8 +: 8], raw_req_tag[6 +: 6], raw_req_valid[1]}),
+    .data_out  ({slice_req_len[9 +: 9], slice_req_addr[64 +: 64], slice_req_qp[8 +: 8], slice_req_tag[6 +: 6], slice_req_valid[1]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (38),
+    .GROUP (38)
+  ) u_clamp1_status (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[1]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[12 +: 4], raw_stat_ready[1], raw_stat_rdata[32 +: 32], raw_stat_ack[1]}),
+    .data_out  ({scan_out[12 +: 4], slice_stat_ready[1], slice_stat_rdata[32 +: 32], slice_stat_ack[1]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (525),
+    .GROUP (66)
+  ) u_clamp2_wqe (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[2]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[16 +: 4], raw_wqe_data[1024 +: 512], raw_wqe_qp[16 +: 8], raw_wqe_valid[2]}),
+    .data_out  ({scan_out[16 +: 4], slice_wqe_data[1024 +: 512], slice_wqe_qp[16 +: 8], slice_wqe_valid[2]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (88),
+    .GROUP (44)
+  ) u_clamp2_req (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[2]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_req_len[18 +: 9], raw_req_addr[128 +: 64], raw_req_qp[16 +: 8], raw_req_tag[12 +: 6], raw_req_valid[2]}),
+    .data_out  ({slice_req_len[18 +: 9], slice_req_addr[128 +: 64], slice_req_qp[16 +: 8], slice_req_tag[12 +: 6], slice_req_valid[2]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (38),
+    .GROUP (38)
+  ) u_clamp2_status (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[2]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[20 +: 4], raw_stat_ready[2], raw_stat_rdata[64 +: 32], raw_stat_ack[2]}),
+    .data_out  ({scan_out[20 +: 4], slice_stat_ready[2], slice_stat_rdata[64 +: 32], slice_stat_ack[2]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (525),
+    .GROUP (66)
+  ) u_clamp3_wqe (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[3]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[24 +: 4], raw_wqe_data[1536 +: 512], raw_wqe_qp[24 +: 8], raw_wqe_valid[3]}),
+    .data_out  ({scan_out[24 +: 4], slice_wqe_data[1536 +: 512], slice_wqe_qp[24 +: 8], slice_wqe_valid[3]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (88),
+    .GROUP (44)
+  ) u_clamp3_req (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[3]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_req_len[27 +: 9], raw_req_addr[192 +: 64], raw_req_qp[24 +: 8], raw_req_tag[18 +: 6], raw_req_valid[3]}),
+    .data_out  ({slice_req_len[27 +: 9], slice_req_addr[192 +: 64], slice_req_qp[24 +: 8], slice_req_tag[18 +: 6], slice_req_valid[3]})
+  );
+
+  wqf_clamp #(
+    .WIDTH (38),
+    .GROUP (38)
+  ) u_clamp3_status (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (clamp[3]),
+    .test_mode (scan_mode),
+    .test_off  (scan_slice_off),
+    .data_in   ({raw_scan_out[28 +: 4], raw_stat_ready[3], raw_stat_rdata[96 +: 32], raw_stat_ack[3]}),
+    .data_out  ({scan_out[28 +: 4], slice_stat_ready[3], slice_stat_rdata[96 +: 32], slice_stat_ack[3]})
   );
 
   // top chains are stitched at scan insertion
@@ -393,7 +498,8 @@ module wqf_top (
     .tag_clear_tag   (tag_clear_tag),
     .outstanding     (outstanding),
     .tag_stale       (tag_stale),
-    .stale_tags      (stale_tags)
+    .stale_tags      (stale_tags),
+    .stale_tags_next (stale_tags_next)
   );
 
   wqf_tag_table u_tag_table (
@@ -445,7 +551,7 @@ module wqf_top (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .slice_reset     (slice_reset),
-    .hold            (hold),
+    .stale_tags_next (stale_tags_next),
     .slice_wqe_valid (slice_wqe_valid),
     .slice_wqe_qp    (slice_wqe_qp),
     .slice_wqe_data  (slice_wqe_data),

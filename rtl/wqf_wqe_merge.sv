@@ -6,7 +6,7 @@ module wqf_wqe_merge #(
   input  logic          scan_en,
 
   input  logic [3:0]    slice_reset,
-  input  logic [3:0]    hold,
+  input  logic [3:0]    stale_tags_next,
 
   input  logic [3:0]    slice_wqe_valid,
   input  logic [31:0]   slice_wqe_qp,
@@ -36,6 +36,8 @@ module wqf_wqe_merge #(
   logic [ENTRY-1:0] selected;
   logic             out_clk;
   logic             leave_valid;
+  logic [3:0]       eligible;
+  logic [3:0]       eligible_next;
 
   // merge buffers, emptied while their slice is in reset
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -56,7 +58,8 @@ module wqf_wqe_merge #(
       .empty       (empty)
     );
 
-    assign request[s] = !empty && !hold[s];
+    // held while in reset or draining, the draining part from a register loaded a cycle ahead
+    assign request[s] = !empty && eligible[s] && !slice_reset[s];
   end
 
   // round robin over the slices
@@ -71,16 +74,11 @@ module wqf_wqe_merge #(
     .grant_valid (grant_valid)
   );
 
-  always_comb begin
-    grant_slice = 2'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (grant[s]) begin
-        grant_slice = 2'(s);
-      end
-    end
-  end
+  assign grant_slice = {grant[3] || grant[2], grant[3] || grant[1]};
 
-  assign selected = grant_slice[1] ? (grant_slice[0] ? head[3] : head[2]) : (grant_slice[0] ? head[1] : head[0]);
+  // one-hot AND-OR select, two gate levels from the grant
+  assign selected = ({ENTRY{grant[0]}} & head[0]) | ({ENTRY{grant[1]}} & head[1])
+                  | ({ENTRY{grant[2]}} & head[2]) | ({ENTRY{grant[3]}} & head[3]);
 
   // wqe_ready only opens the output register and pops the granted buffer
   assign load_enable = !wqe_valid || wqe_ready;
@@ -121,6 +119,8 @@ module wqf_wqe_merge #(
     logic [2:0]  decrement;
     logic [12:0] sum;
     logic [11:0] unretired_next;
+    logic        stale_next;
+    logic        stale_left;
 
     assign increment = leave_valid && (wqe_qpn[9:8] == 2'(s)) && wqe_data[4];
     assign decrement = (retire_valid[s] || retire_drop[s]) ? retire_count : 3'd0;
@@ -128,17 +128,33 @@ module wqf_wqe_merge #(
     assign unretired_next = sum[12] ? 12'd0 : sum[11:0];
 
     // the count left by a slice reset is stale, and the slice stays held until those retires have come back
+    assign stale_next = slice_reset[s] || (stale && (unretired != '0));
+
+    // stale_retires is registered from the next count, so that the hold it feeds starts at a flop
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         unretired <= '0;
         stale <= 1'b0;
+        stale_left <= 1'b0;
       end else begin
         unretired <= unretired_next;
-        stale <= slice_reset[s] || (stale && (unretired != '0));
+        stale <= stale_next;
+        stale_left <= stale_next && (unretired_next != '0);
       end
     end
 
-    assign stale_retires[s] = stale && (unretired != '0);
+    assign eligible_next[s] = !(stale_next && (unretired_next != '0)) && !stale_tags_next[s];
+
+    assign stale_retires[s] = stale_left;
+  end
+
+  // eligibility register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '1;
+    end else begin
+      eligible <= eligible_next;
+    end
   end
 
 endmodule
