@@ -35,7 +35,8 @@ module wqf_ctx #(
   output logic                  op_error,
   output logic                  op_poll_ok,
   output logic [ENTRY_BITS-1:0] op_entry,
-  output logic [127:0]          op_word,
+  output logic                  op_read,
+  output logic [127:0]          read_word,
   input  logic [127:0]          update_word,
 
   output logic                  clear_active,
@@ -63,6 +64,8 @@ module wqf_ctx #(
   logic [4:0] start_kind;
   logic [7:0] start_qp;
   logic       stage_clk;
+  logic       read_valid;
+  logic       error_before;
 
   logic         ram_ce;
   logic         ram_we;
@@ -85,10 +88,10 @@ module wqf_ctx #(
     end
   end
 
-  // operation select, one start every two cycles
+  // operation select, one start every three cycles
   assign clear_active = init_active;
   assign clear_index = init_count;
-  assign can_start = !init_active && !op_valid;
+  assign can_start = !init_active && !read_valid && !op_valid;
   assign error_start = can_start && error_request;
   assign pcpl_start = can_start && !error_request && pcpl_request && place_free;
   assign grant_start = can_start && !error_request && !pcpl_start && grant_request && place_free;
@@ -121,7 +124,7 @@ module wqf_ctx #(
     end
   end
 
-  // stage 2 registers
+  // operation registers, held through stages 2 and 3
   wqf_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (start),
@@ -131,9 +134,11 @@ module wqf_ctx #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       op_valid <= 1'b0;
     end else begin
-      op_valid <= start;
+      read_valid <= start;
+      op_valid <= read_valid;
     end
   end
 
@@ -154,13 +159,19 @@ module wqf_ctx #(
       final_word[BIT_WAITING] = 1'b0;
     end
     if (op_kind[KIND_REG] && cfg_write) begin
-      final_word[32*cfg_addr[1:0] +: 32] = cfg_wdata;
+      // The word is chosen by a loop of constant part-selects. Yosys writes a variable one
+      // as a select at a negative offset, which Verilator reads as offset zero.
+      for (int w = 0; w < 4; w++) begin
+        if (cfg_addr[1:0] == w[1:0]) begin
+          final_word[32*w +: 32] = cfg_wdata;
+        end
+      end
       final_word[BIT_POLL_OUT] = update_word[BIT_POLL_OUT];
       final_word[BIT_WAITING] = update_word[BIT_WAITING];
     end
   end
 
-  // context SRAM, read in stage 1 and written in stage 2
+  // context SRAM, read in stage 1, registered in stage 2 and written in stage 3
   assign ram_ce = init_active || start || op_valid;
   assign ram_we = init_active || op_valid;
   assign ram_addr = init_active ? init_count : (op_valid ? op_qp : start_qp);
@@ -172,8 +183,18 @@ module wqf_ctx #(
     .we    (ram_we),
     .addr  (ram_addr),
     .wdata (ram_wdata),
-    .rdata (op_word)
+    .rdata (read_word)
   );
+
+  assign op_read = read_valid;
+
+  // The read word goes to the poll engine and the prefetcher, which register what they take from
+  // it at the end of stage 2, so no decision follows the SRAM's clock-to-output in one cycle.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      error_before <= read_word[BIT_ERROR];
+    end
+  end
 
   // status outputs
   always_ff @(posedge clk) begin
@@ -184,11 +205,11 @@ module wqf_ctx #(
     end else begin
       stat_ack <= (op_valid && op_kind[KIND_REG]) || (init_active && reg_pending);
       if (op_valid && op_kind[KIND_REG]) begin
-        stat_rdata <= op_word[32*cfg_addr[1:0] +: 32];
+        stat_rdata <= update_word[32*cfg_addr[1:0] +: 32];
       end else if (init_active && reg_pending) begin
         stat_rdata <= '0;
       end
-      stat_qp_error <= op_valid && !op_kind[KIND_REG] && !op_word[BIT_ERROR] && final_word[BIT_ERROR];
+      stat_qp_error <= op_valid && !op_kind[KIND_REG] && !error_before && final_word[BIT_ERROR];
     end
   end
 

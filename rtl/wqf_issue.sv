@@ -90,7 +90,7 @@ module wqf_issue #(
   logic [ENTRIES-1:0] entry_no_fetch;
   logic [ENTRIES-1:0] entry_want_error;
   logic [ENTRIES-1:0] entry_ret_hit;
-  logic [3:0]         entry_count_next [ENTRIES];
+  logic [3:0]         entry_count_retired [ENTRIES];
 
   // picker
   logic [ENTRIES-1:0]    grant;
@@ -255,10 +255,12 @@ module wqf_issue #(
       step_parked = step_parked | (entry_empty[e] & step_select[e]);
       step_discard = step_discard | (entry_discard[e] & step_select[e]);
       step_error_seen = step_error_seen | (entry_error_seen[e] & step_select[e]);
-      step_count = step_count | (entry_count_next[e] & {4{step_select[e]}});
+      step_count = step_count | (entry_count_retired[e] & {4{step_select[e]}});
     end
   end
 
+  // The stepped entry waits on its pick and cannot be picked in this cycle, so its stored count
+  // leaves out the pick increment and the picker stays off the path into the count array.
   // the count array has one write port, so a free waits while a retire writes it
   assign step_revived = step_free_pick && !step_parked;
   assign step_free = step_valid && !ret_array && !step_revived
@@ -367,10 +369,11 @@ module wqf_issue #(
   logic       store;
   logic [7:0] store_qp;
   logic [3:0] store_count;
+  logic [3:0] loaded_count;
 
   assign ret_array = ret_valid && (entry_ret_hit == '0);
   assign ret_lowered = (ret_stored > {1'b0, ret_count}) ? ret_stored - {1'b0, ret_count} : 4'd0;
-  assign load_count = (ret_array && (ret_qp == op_qp)) ? ret_lowered : stored_count;
+  assign load_count = (ret_array && (ret_qp == op_qp)) ? ret_lowered : loaded_count;
   assign store = step_free || ret_array || clear_active;
   assign store_qp = clear_active ? clear_index : (step_free ? step_qp : ret_qp);
   assign store_count = clear_active ? 4'd0 : (step_free ? step_count : ret_lowered);
@@ -385,6 +388,12 @@ module wqf_issue #(
     .store_qp     (store_qp),
     .store_count  (store_count)
   );
+
+  // The operation's queue pair is known from stage 2, so its count is read there and registered,
+  // with a store of the same cycle passed on.
+  always_ff @(posedge clk) begin
+    loaded_count <= (store && (store_qp == op_qp)) ? store_count : stored_count;
+  end
 
   // resident entries
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -435,17 +444,27 @@ module wqf_issue #(
       .no_fetch        (entry_no_fetch[e]),
       .want_error      (entry_want_error[e]),
       .ret_hit         (entry_ret_hit[e]),
-      .count_next      (entry_count_next[e])
+      .count_retired   (entry_count_retired[e])
     );
   end
 
-  // lookup for the operation in stage 2 of the context pipeline
+  // Queue pairs of the entries are compared in stage 2 of the context pipeline and registered.
+  // An entry takes a new queue pair only in stage 3, so the compare still holds there.
+  logic [ENTRIES-1:0] qp_same;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      qp_same[e] <= (entry_qp[e] == op_qp);
+    end
+  end
+
+  // lookup for the operation in stage 3
   always_comb begin
     res_entry = '0;
     res_take = 1'b0;
     res_discard = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e] = entry_valid[e] && (entry_qp[e] == op_qp);
+      match[e] = entry_valid[e] && qp_same[e];
       res_entry = res_entry | (e[ENTRY_BITS-1:0] & {ENTRY_BITS{match[e]}});
       res_take = res_take | (entry_can_take[e] & match[e]);
       res_discard = res_discard | (entry_no_fetch[e] & match[e]);

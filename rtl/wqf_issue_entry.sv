@@ -52,7 +52,7 @@ module wqf_issue_entry (
   output logic        no_fetch,
   output logic        want_error,
   output logic        ret_hit,
-  output logic [3:0]  count_next
+  output logic [3:0]  count_retired
 );
 
   logic       waiting;
@@ -90,10 +90,12 @@ module wqf_issue_entry (
 
   // unretired count, lowered by the retire before the pick raises it
   logic [3:0] retired;
+  logic [3:0] count_next;
 
   assign ret_hit = ret_valid && valid && (qp == ret_qp);
   assign retired = !ret_hit ? count : ((count > {1'b0, ret_count}) ? count - {1'b0, ret_count} : 4'd0);
   assign count_next = retired + {3'd0, grant && issue_ok && head_rdat};
+  assign count_retired = retired;
 
   // fills and failures of the head slot
   logic [1:0] write_hit;

@@ -23,11 +23,12 @@ module wqf_poll (
   output logic         slot_free,
 
   input  logic         op_valid,
+  input  logic         op_read,
   input  logic [4:0]   op_kind,
   input  logic [15:0]  op_pi,
   input  logic         op_error,
   input  logic         op_poll_ok,
-  input  logic [127:0] op_word,
+  input  logic [127:0] read_word,
   output logic [127:0] poll_word,
   output logic         poll_request,
   output logic [5:0]   poll_tag
@@ -168,19 +169,20 @@ module wqf_poll (
   logic        visit_active;
   logic [3:0]  next_exp;
 
-  assign fetch_idx = op_word[91:76];
-  assign backoff_exp = op_word[95:92];
-  assign skip_count = op_word[107:96];
-  assign enable = op_word[108];
-  assign poll_out = op_word[109];
-  assign error = op_word[110];
+  logic        visit_poll;
+
+  assign fetch_idx = read_word[91:76];
+  assign backoff_exp = read_word[95:92];
+  assign skip_count = read_word[107:96];
+  assign enable = read_word[108];
+  assign poll_out = read_word[109];
+  assign error = read_word[110];
 
   assign visit_active = enable && !error && !poll_out;
   assign next_exp = (backoff_exp >= cfg_backoff_cap) ? cfg_backoff_cap : backoff_exp + 1'b1;
-  assign poll_request = op_valid && op_kind[KIND_VISIT] && visit_active && (skip_count <= 12'd1) && op_poll_ok;
 
   always_comb begin
-    poll_word = op_word;
+    poll_word = read_word;
 
     // a visit that would poll but finds no slot or request place leaves the word as it is
     if (op_kind[KIND_VISIT] && visit_active) begin
@@ -207,5 +209,15 @@ module wqf_poll (
       end
     end
   end
+
+  // The updated word is registered in the prefetcher and the poll decision here, at the end of
+  // stage 2, so stage 3 starts from flops.
+  always_ff @(posedge clk) begin
+    if (op_read) begin
+      visit_poll <= op_kind[KIND_VISIT] && visit_active && (skip_count <= 12'd1) && op_poll_ok;
+    end
+  end
+
+  assign poll_request = op_valid && visit_poll;
 
 endmodule

@@ -8,9 +8,10 @@ module wqf_prefetch #(
   input  logic [7:0]            clear_index,
 
   input  logic                  op_valid,
+  input  logic                  op_read,
   input  logic [4:0]            op_kind,
   input  logic [7:0]            op_qp,
-  input  logic [127:0]          op_word,
+  input  logic [127:0]          read_word,
   output logic [127:0]          fetch_word,
 
   input  logic                  res_hit,
@@ -53,12 +54,12 @@ module wqf_prefetch #(
   logic        enable;
   logic        error;
 
-  assign ring_base = op_word[55:0];
-  assign log2_size = op_word[59:56];
-  assign last_pi = op_word[75:60];
-  assign fetch_idx = op_word[91:76];
-  assign enable = op_word[108];
-  assign error = op_word[110];
+  assign ring_base = read_word[55:0];
+  assign log2_size = read_word[59:56];
+  assign last_pi = read_word[75:60];
+  assign fetch_idx = read_word[91:76];
+  assign enable = read_word[108];
+  assign error = read_word[110];
 
   // read size, bounded by the next 256-byte boundary, the ring's end and the new work
   logic        has_work;
@@ -140,14 +141,37 @@ module wqf_prefetch #(
   logic [13:0] address_low;
   logic [41:0] base_ones;
   logic [42:0] base_high;
+  logic [57:0] read_address;
 
   assign size_mask = 15'((16'd1 << log2_size) - 16'd1);
   assign ring_index = fetch_idx[14:0] & size_mask;
   assign address_low = add13(ring_base[12:0], ring_index[14:2]);
   assign base_ones = prefix_and(ring_base[54:13]);
   assign base_high = ring_base[55:13] ^ ({base_ones, 1'b1} & {43{address_low[13]}});
-  assign fetch_addr = {base_high, address_low[12:0], ring_index[1:0], 6'd0};
-  assign fetch_len = {count, 6'd0};
+  assign read_address = {base_high, address_low[12:0], ring_index[1:0]};
+
+  // The read's size, end and address depend on the word alone, so they are registered at the end
+  // of stage 2 and the decisions in stage 3 start from flops.
+  logic [127:0] op_word;
+  logic         word_live;
+  logic         word_left;
+  logic [2:0]   word_count;
+  logic [15:0]  word_next_idx;
+  logic [57:0]  word_address;
+
+  always_ff @(posedge clk) begin
+    if (op_read) begin
+      op_word <= read_word;
+      word_live <= enable && !error && has_work;
+      word_left <= !short_read && (last_pi != room_end);
+      word_count <= count;
+      word_next_idx <= next_idx;
+      word_address <= read_address;
+    end
+  end
+
+  assign fetch_addr = {word_address, 6'd0};
+  assign fetch_len = {word_count, 6'd0};
   assign fetch_tag = {1'b0, chunk_id};
 
   // fetch decision
@@ -158,32 +182,30 @@ module wqf_prefetch #(
   logic turn_ok;
   logic resident_fetch;
   logic new_fetch;
-  logic work_left;
   logic wait_set;
 
   assign fetch_kind = op_kind[KIND_PCPL] || op_kind[KIND_GRANT];
-  assign live = op_valid && fetch_kind && enable && !error && has_work;
+  assign live = op_valid && fetch_kind && word_live;
   assign turn_ok = op_kind[KIND_GRANT] || !wait_any;
   assign resident = res_hit && !res_leaving;
   assign resident_fetch = live && resident && res_take && chunk_any && turn_ok;
   assign new_fetch = live && !res_hit && chunk_any && entry_any && turn_ok;
   assign fetch_request = resident_fetch || new_fetch;
-  assign work_left = !short_read && (last_pi != room_end);
 
   // Work that finds no chunk, or is left behind by a read, joins the waiting set, and so does the
   // work of an entry that leaves the table in this cycle. A queue pair on its way into error does not.
-  assign wait_set = live && !(resident && res_discard) && (!fetch_request || work_left);
+  assign wait_set = live && !(resident && res_discard) && (!fetch_request || word_left);
 
   assign alloc_valid = fetch_request;
   assign alloc_new = new_fetch;
   assign alloc_entry = new_fetch ? entry_id : res_entry;
   assign alloc_chunk = chunk_id;
-  assign alloc_size = 2'(count - 3'd1);
+  assign alloc_size = 2'(word_count - 3'd1);
 
   always_comb begin
     fetch_word = op_word;
     if (fetch_request) begin
-      fetch_word[91:76] = next_idx;
+      fetch_word[91:76] = word_next_idx;
     end
     if (fetch_kind) begin
       fetch_word[111] = wait_set;

@@ -157,7 +157,8 @@ module wqf_slice #(
   logic                  op_error;
   logic                  op_poll_ok;
   logic [ENTRY_BITS-1:0] op_entry;
-  logic [127:0]          op_word;
+  logic                  op_read;
+  logic [127:0]          read_word;
   logic [127:0]          poll_word;
   logic [127:0]          fetch_word;
 
@@ -221,7 +222,8 @@ module wqf_slice #(
     .op_error        (op_error),
     .op_poll_ok      (op_poll_ok),
     .op_entry        (op_entry),
-    .op_word         (op_word),
+    .op_read         (op_read),
+    .read_word       (read_word),
     .update_word     (fetch_word),
     .clear_active    (clear_active),
     .clear_index     (clear_index),
@@ -252,11 +254,12 @@ module wqf_slice #(
     .visit_start     (visit_start),
     .slot_free       (slot_free),
     .op_valid        (op_valid),
+    .op_read         (op_read),
     .op_kind         (op_kind),
     .op_pi           (op_pi),
     .op_error        (op_error),
     .op_poll_ok      (op_poll_ok),
-    .op_word         (op_word),
+    .read_word       (read_word),
     .poll_word       (poll_word),
     .poll_request    (poll_request),
     .poll_tag        (poll_tag)
@@ -270,9 +273,10 @@ module wqf_slice #(
     .clear_active    (clear_active),
     .clear_index     (clear_index),
     .op_valid        (op_valid),
+    .op_read         (op_read),
     .op_kind         (op_kind),
     .op_qp           (op_qp),
-    .op_word         (poll_word),
+    .read_word       (poll_word),
     .fetch_word      (fetch_word),
     .res_hit         (res_hit),
     .res_leaving     (res_leaving),
