@@ -162,8 +162,10 @@ register write arrives, or nothing happens.
 
 The context SRAM is single ported. An operation reads its word in one cycle
 and writes it in the next, and the next operation reads no earlier than the
-cycle after that write, so the pipeline takes at most one operation every two
-cycles. The modify step uses the side tables as they stand in the write cycle
+cycle after that write. The model keeps this two-cycle form. The RTL since
+registers the word between the read and the write, so its operations take
+three cycles, one at a time; the order of reads and writes, and the
+no-bypass argument, are the same. The modify step uses the side tables as they stand in the write cycle
 and is the only place where poll slots, chunks, resident entries and request
 places are taken by an operation. No bypass is needed, because no operation
 reads a word while another one holds it. The next operation is chosen in a

@@ -141,8 +141,15 @@ it without a bypass.
 When the pipeline can start an operation, it takes the first source that has
 one, in the order poll completion, error update, sweep visit, register access,
 chunk grant and prefetch advance. Poll completions come first because they
-carry the latency path. The load is 1/16 + 1/16 + 3/16 = 0.31 operations a
-cycle against a capacity of 0.5. The prefetch figure is that of a slice that
+carry the latency path. An operation reads its word, registers it in the next
+cycle and computes and writes the new word in the third, so the pipeline
+starts one operation every three cycles. The load is 1/16 + 1/16 + 3/16 =
+0.31 operations a cycle against a capacity of 0.33, a margin of only 6%,
+and reads of fewer than four WQEs raise the prefetch share. The third cycle
+was added to meet the clock (the decisions used to follow the SRAM's output
+in the same cycle), and the thin margin is a known weakness of the present
+RTL: overlapping the read of the next operation with the write of the last
+one, for a different queue pair, would restore a capacity of 0.5. The prefetch figure is that of a slice that
 takes the whole fill bandwidth of the block, 0.75 WQEs a cycle in reads of
 four. After its reset the slice writes all 256 words to zero, one a cycle, and
 then raises ``stat_ready``.
@@ -539,7 +546,10 @@ slice.
      - context SRAM read, address registered into the SRAM
      - slice
    * - 6
-     - new-work compare against the fetch index, chunk allocation
+     - context word register (new-work result, read size and address computed from the raw word)
+     - slice
+   * - 6a
+     - new-work decision, chunk allocation
      - slice
    * - 7
      - request output register
@@ -565,6 +575,11 @@ host request output register directly, with the tag table written from that
 register a cycle later, which removes edge 9. The write still comes before any
 completion of the tag, because the host cannot answer a request before it
 leaves that register.
+
+The RTL uses these edges with the context word registered at edge 6 and the
+decision at edge 6a, and with edge 9 removed as described. The bench measures
+10 cycles from the beat's transfer to the first cycle of the request (run
+``latency``, slices 0 and 3), 3 cycles inside the bound.
 
 Two stages start at an SRAM output (edges 2 to 3 and 5 to 6). Such a stage has
 1,000 ps less 30 ps of uncertainty, 240 ps of SRAM clock-to-output (218 ps in
@@ -1144,12 +1159,12 @@ Margins
      - margin
    * - poll to request, far slice
      - 13 cycles
-     - 11 cycles
-     - 2 cycles
+     - 10 cycles (bench ``latency``)
+     - 3 cycles
    * - context pipeline load
-     - 0.5 a cycle
+     - 0.33 a cycle
      - 0.31 a cycle
-     - 38%
+     - 6%
    * - requests of one slice
      - 0.4 a cycle
      - 0.25 a cycle
