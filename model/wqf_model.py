@@ -604,6 +604,10 @@ class Model:
                     self.read_register(address, data, error)
                 self.pending = {}
                 self.note_blocking()
+            elif kind == "HOLD":
+                # a request stall delays the polls behind it, as a drain does
+                if parts[3] == "0":
+                    self.unblocked_at = [self.cycle] * SLICES
             elif kind == "SRST":
                 pass
             else:

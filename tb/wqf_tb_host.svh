@@ -135,7 +135,7 @@
     int t;
     int q;
 
-    if (sl_window[0] || sl_window[1] || sl_window[2] || sl_window[3]) hreq_ready <= 1'b0;
+    if (host_stall || sl_window[0] || sl_window[1] || sl_window[2] || sl_window[3]) hreq_ready <= 1'b0;
     else hreq_ready <= chance(host_req_ready_pct);
 
     if (!rst_n) begin

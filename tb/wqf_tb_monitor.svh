@@ -58,6 +58,7 @@
     ret_drops_exact = 1;
     hreq_wait = 0;
     wqe_wait = 0;
+    fair_left = 0;
     win_on = 0;
     win_arm = 0;
   endfunction
@@ -121,6 +122,17 @@
     if (tag_busy[t]) begin
       fail($sformatf("tag %02x reused while outstanding", t));
       return;
+    end
+
+    if (fair_left > 0) begin
+      fair_need[s] = 0;
+      fair_left--;
+      if (fair_left == 0) begin
+        for (int k = 0; k < SLICES; k++) begin
+          if (fair_need[k]) fail($sformatf("slice %0d, with a request due, was passed over by every request after a stall", k));
+          fair_need[k] = 0;
+        end
+      end
     end
 
     tag_busy[t] = 1;

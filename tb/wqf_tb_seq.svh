@@ -200,6 +200,54 @@
     for (int q = s * 256; q < s * 256 + 256; q++) ctx_fresh[q] = 1;
   endtask
 
+  // a slice with a known unread WQE, room under CHUNK_CAP and free chunks has a read to make
+  function automatic bit read_due(int s);
+    int q;
+    if (slice_blocked(s) || busy_chunk[s] + in_cache[s] > CHUNKS - 2) return 0;
+    foreach (active[i]) begin
+      q = active[i];
+      if ((q >> 8) != s || !q_on[q] || q_err[q]) continue;
+      if (seen_pi[q] > next_read[q] && reads_out[q] < chunk_cap) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Requests are refused long enough to fill every request buffer. A stall of a whole sweep
+  // leaves a poll due on every slice with an enabled queue pair that has none outstanding,
+  // and round robin then serves each slice with a request due among the first five requests, the first
+  // being the one held at the port through the stall.
+  task automatic stall_requests(input int hold);
+    bit polls_due [SLICES];
+    for (int s = 0; s < SLICES; s++) begin
+      polls_due[s] = 0;
+      if (hold < 256 * sweep_gap + 64 || slice_blocked(s)) continue;
+      for (int q = s * 256; q < s * 256 + 256; q++) if (q_known[q] && q_on[q] && !q_err[q] && !poll_out[q]) polls_due[s] = 1;
+    end
+    host_stall = 1;
+    if (trace_on) $display("TRACE %0d HOLD 1", cycle);
+    wait_cycles(hold);
+    for (int s = 0; s < SLICES; s++) fair_need[s] = read_due(s) || (polls_due[s] && !slice_blocked(s));
+    $display("STALL %0d cycles to %0d, requests due on slices %0d%0d%0d%0d", hold, cycle, fair_need[3], fair_need[2], fair_need[1], fair_need[0]);
+    fair_left = 5;
+    host_stall = 0;
+    if (trace_on) $display("TRACE %0d HOLD 0", cycle);
+  endtask
+
+  // With no backoff every enabled queue pair is polled once a sweep.
+  function automatic void check_polled(string what);
+    longint bound;
+    int late;
+    bound = 256 * sweep_gap + POLL_GRACE;
+    late = 0;
+    foreach (active[i]) begin
+      int q;
+      q = active[i];
+      if (!q_on[q] || q_err[q] || cycle - last_poll_cycle[q] <= bound) continue;
+      if (late < 4) fail($sformatf("%s: QP %0d not polled for %0d cycles", what, q, cycle - last_poll_cycle[q]));
+      late++;
+    end
+  endfunction
+
   function automatic void mix_traffic(int q, int read_pct, int fence_pct);
     q_read_pct[q] = read_pct;
     q_fence_pct[q] = fence_pct;

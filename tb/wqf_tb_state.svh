@@ -146,6 +146,7 @@
   bit host_hold_reads;
   bit host_hold_all;
   bit host_hold_slice [SLICES];
+  bit host_stall;
   bit cur_inject;
 
   // transmit controls
@@ -208,6 +209,10 @@
   longint n_beat;
   longint n_wqe;
   longint n_ret;
+
+  // request fairness after a stall
+  int     fair_left;
+  bit     fair_need [SLICES];
 
   // measurement windows
   bit     win_arm;
@@ -427,6 +432,7 @@
     host_req_ready_pct = 100;
     host_hold_reads = 0;
     host_hold_all = 0;
+    host_stall = 0;
     cur_inject = 0;
     tx_ready_pct = 100;
     tx_force = -1;
@@ -485,6 +491,8 @@
     n_beat = 0;
     n_wqe = 0;
     n_ret = 0;
+    fair_left = 0;
+    for (int s = 0; s < SLICES; s++) fair_need[s] = 0;
     win_arm = 0;
     win_on = 0;
     win_power = 0;

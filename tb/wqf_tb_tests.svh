@@ -206,14 +206,33 @@
         produce(q, work);
       end
     end
+
+    // More queue pairs than resident entries, at neighbouring sweep positions so that their polls
+    // complete in bursts, some of them ending on a failed read or poll.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 18; k++) begin
+        q = qp_pick(s, 20);
+        mix_traffic(q, 30, 20);
+        if (k % 3 == 0) q_ret_lat[q] = 150;
+        if (k >= 15) read_errors.push_back('{qpn: 10'(q), index: 32'(2 + (k - 15) * 3 + s), status: 2'(k - 14), deliver_after: 1'(s)});
+        if (k == 14) poll_err_status[q] = 1 + s % 3;
+        qp_start(q, 4 + k % 2, 0, 16 + k % 5);
+        produce(q, 6 + k % 5);
+      end
+    end
     qp_flush();
     foreach (active[i]) first_round[active[i]] = host_pi[active[i]];
     start_producer(30, 100);
+    for (int k = 0; k < 2; k++) begin
+      wait_cycles(600);
+      stall_requests(160);
+    end
+    stall_requests(256 * sweep_gap + 100);
     limit = cycle + 256 * sweep_gap + 4000;
     do begin
       wait_cycles(64);
       done = 1;
-      foreach (active[i]) if (next_out[active[i]] < first_round[active[i]]) done = 0;
+      foreach (active[i]) if (!q_err[active[i]] && next_out[active[i]] < first_round[active[i]]) done = 0;
     end while (!done && cycle < limit);
 
     // Even lines first and a short latency make fills meet issue reads in one bank.
@@ -231,6 +250,7 @@
       foreach (active[i]) if (reads_peak[active[i]] > top) top = reads_peak[active[i]];
       if (top != 3) fail($sformatf("order: queue pairs held at most %0d reads with CHUNK_CAP 3", top));
     end
+    check_polled("order");
     check_counters("order");
   endtask
 
@@ -313,10 +333,13 @@
     set_kind(h, 1, 8'h00, 1);
     ret_hold_q[h] = 1;
     qp_start(h, 9, 0, 300);
+    // One in three ends on a fence and one in three on a failed read, so that the held entries carry fences and errors.
     for (int k = 0; k < 34; k++) begin
       r = qp_pick(3);
       set_kind(r, 0, 8'h10, 0);
       set_kind(r, 2, 8'h11, 0);
+      if (k % 3 == 2) set_kind(r, 3, 8'h00, 1);
+      else if (k % 3 == 1) read_errors.push_back('{qpn: 10'(r), index: 32'd3, status: 2'(1 + (k / 3) % 3), deliver_after: 1'b0});
       ret_hold_q[r] = 1;
       qp_start(r, 4, 0, 4);
       slow.push_back(r);
@@ -332,7 +355,7 @@
     do begin
       wait_cycles(64);
       done = next_out[h] >= 1 && next_out[f] >= 4;
-      foreach (slow[i]) if (next_out[slow[i]] < 4) done = 0;
+      foreach (slow[i]) if (next_out[slow[i]] < (i % 3 == 2 || q_err[slow[i]] ? 3 : 4)) done = 0;
     end while (!done && cycle < limit);
     if (!done) fail("fence: slow-retire queue pairs did not send their WQEs");
     goal[f] = 8;
@@ -365,6 +388,7 @@
     ret_hold_q[h] = 0;
     drain(256 * sweep_gap + 4000, "fence");
     if (unret_peak[c] != UNRETIRED_MAX) fail($sformatf("QP %0d reached %0d unretired reads, expected the limit of %0d", c, unret_peak[c], UNRETIRED_MAX));
+    check_polled("fence");
     check_counters("fence");
   endtask
 
@@ -471,6 +495,19 @@
       if (d != 0) fail($sformatf("unmapped %03x reads %08x", unmapped[i], d));
       reg_wr(unmapped[i], 32'hFFFF_FFFF, 1);
     end
+
+    // Byte addresses off a word boundary are unlisted, so they read 0 and writes to them change nothing.
+    for (int a = 1; a < 4; a++) begin
+      reg_rd(A_ID + 12'(a), d, 1);
+      if (d != 0) fail($sformatf("unaligned %03x reads %08x", A_ID + 12'(a), d));
+      reg_rd(A_SWEEP_GAP + 12'(a), d, 1);
+      if (d != 0) fail($sformatf("unaligned %03x reads %08x", A_SWEEP_GAP + 12'(a), d));
+      reg_wr(A_SWEEP_GAP + 12'(a), 32'h0000_0040 + 32'(a), 1);
+      reg_wr(A_CHUNK_CAP + 12'(a), 32'h0000_0002, 1);
+      reg_wr(A_CTX_QPN + 12'(a), 32'h0000_0155, 1);
+      reg_wr(A_SLICE_CTRL + 12'(a), 32'h0000_0000, 1);
+    end
+    reg_expect(A_SLICE_CTRL, 32'h0000_00FF, "after unaligned writes");
 
     // read-only registers
     reg_wr(A_ID, 32'h1234_5678, 1);
@@ -895,12 +932,25 @@
     reg_wr(A_BACKOFF_CAP, 32'd0);
     reg_expect(A_BACKOFF_CAP, 32'd0, "after a 4-cycle register port reset");
 
-    // SLICE_RESET alone
-    wait_busy(4'h2, 256 * sweep_gap + 2000);
-    slice_pulse(1, 16, 1);
+    // SLICE_RESET alone, on every slice but 2
+    wait_busy(4'hB, 256 * sweep_gap + 2000);
+    begin
+      longint start;
+      start = cycle;
+      slice_ctrl_write(slice_ctrl | 8'hB0, 1);
+      while (cycle < start + 16) @(core_tick);
+      slice_ctrl_write(slice_ctrl & ~8'hB0);
+      foreach (sl_reset[s]) begin
+        if (s == 2) continue;
+        wait_status(s, 1, 3000, $sformatf("slice %0d after its reset", s));
+        for (int q = s * 256; q < s * 256 + 256; q++) ctx_fresh[q] = 1;
+      end
+    end
+    wait_status(4, 0, 20000, "slice 0 drained");
     wait_status(5, 0, 20000, "slice 1 drained");
+    wait_status(7, 0, 20000, "slice 3 drained");
     check_counters("reset_min, slice reset");
-    qp_resume(4'h2, 120);
+    qp_resume(4'hB, 120);
     qp_flush();
     wait_cycles(500);
 
