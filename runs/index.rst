@@ -44,5 +44,38 @@ table.
      - not routed
      - L in a 380.7 x 574.8 um box
      - 32,627 at synthesis
+   * - s2
+     - ``wqf_slice``
+     - 9023547, ``RESIDENT_QPS`` 24
+     - detailed placement
+     - -117
+     - -96
+     - not run
+     - not routed
+     - not routed
+     - 54% utilization
+     - 45,537 placed, 43,492 at synthesis
+   * - t2
+     - ``wqf_top``
+     - 367480c with the slice of s1
+     - detailed placement
+     - -454
+     - -163
+     - +12 (SS)
+     - not routed
+     - not routed
+     - L in a 380.7 x 574.8 um box
+     - 35,364 placed, 30,871 at synthesis
+   * - t3
+     - ``wqf_top``
+     - 74459ab with the slice of s2
+     - detailed placement
+     - -311
+     - -95
+     - not run
+     - not routed
+     - not routed
+     - L in a 380.7 x 574.8 um box
+     - 30,871 at synthesis
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`.
