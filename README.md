@@ -11,7 +11,7 @@ a switched rail.
 
 <img src="runs/wqf_top_place.png" width="220" alt="placed top level: the L-shaped die with four slices">
 
-The placed top level (run t1): three slices in the left column, the fourth at
+The placed top level (run t3): three slices in the left column, the fourth at
 the bottom right, the host-side hub under the notch.
 
 ## Targets and results
@@ -23,20 +23,22 @@ typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, RTL |
-| poll completion to host request, far slice | at most 13 cycles | 9 | bench `latency`, RTL |
-| slice setup WNS at SS, placed | 0 at sign-off | -255 ps | s1 |
-| top setup WNS at SS, placed | 0 at sign-off | -670 ps | t1 |
-| slice utilization | 54% | 54.3% | s1 |
-| cells per slice | about 25,000 | 46,832 at synthesis, 51,199 placed | s1 |
-| cells at the top | about 13,000 | 32,627 at synthesis | t1 |
-| cells in all | about 113,000 | about 220,000 | s1, t1 |
-| SRAM macros | 22 | 22 | s1, t1 |
-| outline | L in a box of about 1.5:1 | 380.7 x 574.8 um, 1.51:1 | t1 |
-| channels between slices | at most 12 um | 11.9 and 10.8 um | t1 |
-| SLVT share | at most 35% of cells | 19.8% slice, 19.6% top | s1, t1 |
+| WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, RTL of 5eaa8c3 |
+| poll completion to host request, far slice | at most 13 cycles | 10 | bench `latency`, RTL of 5eaa8c3 |
+| slice setup WNS at SS, placed | about -50 ps at placement, 0 at sign-off | -117 ps | s2 |
+| top setup WNS at SS, placed | about -50 ps at placement, 0 at sign-off | -311 ps | t3 |
+| slice utilization | 54% | 54% | s2 |
+| resident queue pairs a slice | 24 to 32 | 24 | |
+| cells per slice | about 25,000 | 43,492 at synthesis, 45,537 placed | s2 |
+| cells at the top | about 13,000 | 30,871 at synthesis | t3 |
+| cells in all | about 113,000 | about 205,000 | s2, t3 |
+| SRAM macros | 22 | 22 | s2, t3 |
+| outline | L in a box of about 1.5:1 | 380.7 x 574.8 um, 1.51:1 | t3 |
+| channels between slices | at most 12 um | 11.9 and 10.8 um | t3 |
+| SLVT share | at most 35% of cells | 21.1% at the top | t3 |
+| mutants caught (top bench) | 26 of 30, 14 of 20 | 23 of 30, 12 of 20 | one run at the top |
 | static IR drop | 3% at 1.25 x peak | not run | |
-| DRC, LVS, hold at FF, power-down simulation | clean, passing | not run | |
+| hold at FF, DRC, LVS, power-down simulation | met, clean, passing | not run | |
 
 ## Building and testing
 
@@ -50,7 +52,7 @@ ends with a line `N passed, N failed`.
 Other targets: `make sim` (the twelve bench runs), `make model-check` (the
 Python reference model on the bench's trace), `make model` (the Murphi
 models, outside CI), `make slice-place` and `make top-place` (each level to
-placement), `make own-sims` (the four-state and scan simulations).
+placement).
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, Rumur (Debian package `rumur`, for `make model` only) and the
@@ -70,13 +72,17 @@ output; nothing in it is committed.
 | `flow/` | ORFS configurations, hooks and floorplan generators |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `sim/`, `scripts/` | the project's own simulations and checks |
+| `scripts/` | the project's own checks |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
 Every check that cannot pass yet stands in `signoff/pending` with its reason.
-The main ones: both levels miss setup at placement (RTL pipelining in
-progress, see the run records); the slice and the top are larger than the
-estimates; clock trees, routing, GDS, IR drop, DRC and LVS have not been run;
-coverage and RTL freeze are still to come.
+The main ones: both levels miss setup at placement (see the run records for
+the remaining paths); the slice and the top are much larger than the
+estimates, the slice through its 256 unretired counters, cache flags and
+resident entries and the top through the WQE merge's credit buffers and the
+2,608 clamps; the context pipeline has only 6% margin at the peak load; the
+bench misses the mutant bars; clock trees, routing, GDS, IR drop, DRC, LVS,
+coverage and RTL freeze are still to come. The scripts of the four-state and
+scan simulations are not part of the repository yet.
