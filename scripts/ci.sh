@@ -60,9 +60,13 @@ step "slice early sign-off on the placed database" \
 
 # top on its synthesized netlist
 if [ -f signoff/wqf_top.toml ]; then
+  step "top synthesis with the slice's placed views" \
+    make --no-print-directory top-slice-views top-synth TOP_WORK=$work/wqf_top \
+    WQF_SLICE_DB=$slice_results/3_place.odb WQF_SLICE_SDC=$slice_results/3_place.sdc \
+    WQF_SLICE_PLATFORM=$work/wqf_slice/platform/asap7
   step "top early sign-off on the synthesized netlist" \
-    make --no-print-directory top-slice-views top-synth top-early TOP_WORK=$work/wqf_top \
-    WQF_SLICE_DB=$slice_results/3_place.odb WQF_SLICE_SDC=$slice_results/3_place.sdc
+    signoff run signoff/wqf_top.toml --early $work/wqf_top/wqf_top_synth.v \
+    -D slice_views=$work/wqf_top/slice --out $work/signoff/wqf_top.early
 else
   echo "SKIP top early sign-off: signoff/wqf_top.toml is not written yet"
   skipped=$((skipped + 1))
