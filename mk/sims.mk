@@ -4,7 +4,7 @@ NETSIM_MODELS ?= tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/mo
 
 # the RTL mapped by sim/rtl_netlist.py, or the flow's final netlists with NETSIM_FROM=final
 NETSIM_TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
-NETSIM_SLICE_FINAL ?= $(SLICE_RESULTS)/6_final.v
+NETSIM_SLICE_FINAL ?= $(SLICE_ECO_RESULTS)/6_final.v
 NETSIM_TOP_RTL = $(NETSIM_WORK)/wqf_top_rtl.v
 NETSIM_SLICE_RTL = $(NETSIM_WORK)/wqf_slice_rtl.v
 ifeq ($(NETSIM_FROM),final)

@@ -55,8 +55,9 @@ slice-route:
 slice-final:
 	$(MAKE) --no-print-directory slice-flow SLICE_UPTO=final
 
-# Timing repair on the routed database, as a variant of its own: eco.tcl writes
-# its 6_1_fill.odb, and the flow's final report and GDS steps follow.
+# Setup repair on the routed database by Vt swap alone, as a variant of its own:
+# vt_swap.tcl writes its 6_1_fill.odb, and the flow's final report and GDS steps
+# follow. The routing is not touched.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/wqf_slice/eco
 SLICE_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_slice/config.mk \
   WORK_HOME=$(abspath $(SLICE_WORK)) NUM_CORES=$(SLICE_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
@@ -66,8 +67,9 @@ slice-eco: slice-final
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_eco_in.odb
 	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_in.sdc
-	cd $(SLICE_WORK) && $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cd $(SLICE_WORK) && $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco
 	cd $(SLICE_WORK) && $(SLICE_ORFS) do-6_report do-gds
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_ECO_RESULTS)/
 
 # Targets: 54% utilization within 2 points, 2 um halos, a datapath channel of at
 # least 20 um, signals on M6 and below, 8 chains, and each port group on its edge
@@ -90,8 +92,9 @@ slice-power-sources:
 	openroad -python -exit -threads 1 flow/wqf_slice/power_sources.py --odb $(SLICE_RESULTS)/2_floorplan.odb
 
 SLICE_SIGNOFF ?= build/signoff/wqf_slice
-slice-signoff: slice-final
-	signoff run signoff/wqf_slice.toml -j $(SLICE_THREADS) -D slice=$(SLICE_RESULTS) --out $(SLICE_SIGNOFF)
+# sign-off reads the slice after its Vt swap
+slice-signoff: slice-eco
+	signoff run signoff/wqf_slice.toml -j $(SLICE_THREADS) -D slice=$(SLICE_ECO_RESULTS) --out $(SLICE_SIGNOFF)
 
 # static drop before routing, at a uniform activity (an estimate, see ir_estimate.tcl)
 SLICE_ACTIVITY ?= 0.2

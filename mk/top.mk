@@ -7,9 +7,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/wqf_top/base
 TOP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/wqf_top.json"))["files"]))')
 
-# slice views for the top, from the slice's routed database; the first
-# placements of the top took them from its placed one
-WQF_SLICE_DB ?= build/wqf_slice/results/asap7/wqf_slice/base/6_final.odb
+# slice views for the top, from the slice's routed database after its Vt swap
+# (slice-eco); the first placements of the top took them from its placed one
+WQF_SLICE_DB ?= build/wqf_slice/results/asap7/wqf_slice/eco/6_final.odb
 WQF_SLICE_GDS ?= $(dir $(WQF_SLICE_DB))6_final.gds
 WQF_SLICE_SDC ?= constraints/wqf_slice.sdc
 WQF_SLICE_PLATFORM ?= build/wqf_slice/platform/asap7
@@ -30,7 +30,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --track floorplan=flow/common/scan_swap.tcl --track floorplan=flow/wqf_top/floorplan.py \
   --track place=flow/common/scan_stitch.tcl --track place=flow/wqf_top/place_clamps.tcl \
   --track place=flow/wqf_top/place_merge_buffer.tcl \
-  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl \
+  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/scan_reorder.tcl \
   --before "floorplan=$(PYTHON_EXE) $(CURDIR)/flow/wqf_top/floorplan.py \
     --lef $(abspath $(TOP_SLICE_VIEWS))/wqf_slice.lef --stat $(abspath $(TOP_REPORTS))/synth_stat.txt \
     --out $(abspath $(TOP_WORK))/floorplan" \
@@ -112,7 +112,7 @@ top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 
 # slices against the top's registers, one corner a session

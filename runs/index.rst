@@ -211,5 +211,27 @@ named in the records, reduced for the repository with
      - not routed
      - 163.6 um square
      - 
+   * - s5v
+     - ``wqf_slice``
+     - 6f678ec, s5 after ``make slice-eco`` (Vt swap)
+     - routed, GDS, whole sign-off run
+     - -50.9 (routed, extracted)
+     - -0.84
+     - +4.9 (FF)
+     - 0
+     - 2 router violations; 0 in the judged DRC rules
+     - 163.6 um square, 58.0% utilization
+     - 60,572 placed, 1,015 swapped to SLVT
+   * - t14 to t19
+     - ``wqf_top``
+     - d423ade, views of s5 (t14 to t17) and s5v (t18, t19)
+     - clock tree, global route
+     - t18: -81.6 after the tree
+     - 
+     - t18: +10.0 (margin 10)
+     - see record
+     - not routed
+     - L in a 404.3 x 596.2 um box
+     - t18: 4,906 hold cells (t13: 27,824)
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t19_top_tree`.

@@ -9,10 +9,10 @@ wqf_slice,core_area_um2,26069.3
 wqf_slice,die_area_um2,26771.5
 wqf_slice,excepted_endpoints,0
 wqf_slice,exceptions,2
-wqf_slice,hold_slack_ns,0.004797
+wqf_slice,hold_slack_ns,0.004895
 wqf_slice,period_ns,1
-wqf_slice,power_mw,39.9884
-wqf_slice,setup_slack_ns,-0.084192
+wqf_slice,power_mw,40.0116
+wqf_slice,setup_slack_ns,-0.050851
 wqf_slice,synth_cells,44558
 wqf_slice,timed_endpoints,32466
 wqf_slice,wire_length_um,463547

@@ -2,7 +2,8 @@ include = "signoff/wqf_slice.limits.toml"
 design = "designs/wqf_slice.json"
 
 [vars]
-slice = "build/wqf_slice/results/asap7/wqf_slice/base"
+# the slice after its Vt swap on the routed database (make slice-eco)
+slice = "build/wqf_slice/results/asap7/wqf_slice/eco"
 
 [files]
 synth = "$slice/1_2_yosys.v"

@@ -5,7 +5,8 @@ patience = 3
 [vars]
 top = "build/wqf_top/results/asap7/wqf_top/base"
 slice_views = "build/wqf_top/slice"
-slice = "build/wqf_slice/results/asap7/wqf_slice/base"
+# the slice after its Vt swap on the routed database (make slice-eco)
+slice = "build/wqf_slice/results/asap7/wqf_slice/eco"
 
 [files]
 synth = "$top/1_2_yosys.v"

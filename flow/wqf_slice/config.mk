@@ -54,11 +54,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/flow_checks.tcl
 export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# Routed setup came out 52 ps worse than the tree's placement estimate in run
-# s5 (-84 against -33 ps), so the repair after the tree aims above zero.
-export SETUP_SLACK_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # global route

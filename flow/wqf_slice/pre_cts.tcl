@@ -8,3 +8,8 @@ set ::balance_gate_buffer BUFx8_ASAP7_75t_L
 # share of new buffers. The platform's delay cells give it in fewer cells.
 set ::hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set ::hold_repair_args {-max_buffer_percent 40}
+
+# Setup repair after the tree stops after 200 moves on the worst fifth of the
+# failing endpoints. Unbounded, it took over half an hour for the last few ps.
+set ::env(TNS_END_PERCENT) 20
+set ::setup_repair_args {-max_iterations 200}

@@ -1,12 +1,20 @@
 # Trim the clk tree so that the top's registers, and each slice's registers
 # (its pin arrival plus the slice's own tree), are clocked at one time.
-# The tree builder left its leaves 200 ps apart at the slow corner, the long
-# branches round the slices latest, far more than the port registers' 30 ps
-# allow. Each early leaf buffer, clock gate or slice pin therefore gets a chain
-# of buffers ahead of its input. Chains higher in the tree met long wires and
-# slow edges, whose stage delays ran from 25 to over 70 ps and overshot. Leaves
-# only ever get later, so the target is the latest group of registers.
-set tolerance 10.0
+# The tree builder balances the slices, through their views' insertion delay,
+# against the top's registers, and leaves most leaves within 75 ps of the
+# slices at the slow corner, with a few long branches later still (run t14's
+# probe of run t13's placement: slices at 745 to 752 ps, 96% of the top's
+# registers at 675 to 825 ps). Late clock gates move up past the builder's delay
+# buffers, and early leaves, clock gates and slice pins get a short chain of
+# buffers ahead of their input, each to within half a stage of a target a little
+# after the slices' registers, which hold three quarters of the block's registers.
+# Run t13 trimmed up to its latest leaf instead (971 ps): 2,655 stages, whose
+# chains, level at SS, left branches 113 ps apart at FF.
+set tolerance 20.0
+# how far after the slices' registers the target lies, in ps
+set target_offset 30.0
+# how far before the target the registers behind ::clock_early_gates may come
+set early_by 55.0
 set stage_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set ::clock_trim_master [[ord::get_db] findMaster $stage_cell]
@@ -51,6 +59,8 @@ proc clock_tree {net} {
       lappend slices $iterm
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend registers $iterm
+    } elseif {[$inst getName] in $::clock_early_gates} {
+      continue
     } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
       set below [output_net $inst]
       if {$below ne "NULL"} {
@@ -138,14 +148,14 @@ proc trim {tree target slice_tree taken} {
   set added 0
   if {[llength $registers] && [llength $registers] <= 4 && ([llength $children] || [llength $slices])} {
     set times [lmap iterm $registers {iterm_arrival $iterm}]
-    set count [expr {int(($target - [tcl::mathop::+ {*}$times] / [llength $times] - $taken) / $stage)}]
+    set count [expr {int(($target - [tcl::mathop::+ {*}$times] / [llength $times] - $taken) / $stage + 0.5)}]
     if {$count >= 1} {
       add_stages $registers $count [[[lindex $registers 0] getInst] getLocation]
       incr added $count
     }
   }
   foreach iterm $slices {
-    set count [expr {int(($target - [iterm_arrival $iterm] - $slice_tree - $taken) / $stage)}]
+    set count [expr {int(($target - [iterm_arrival $iterm] - $slice_tree - $taken) / $stage + 0.5)}]
     if {$count >= 1} {
       set box [$iterm getBBox]
       add_stages [list $iterm] $count [list [$box xMin] [$box yMin]]
@@ -156,7 +166,7 @@ proc trim {tree target slice_tree taken} {
     lassign $child inst below
     set late [group_below max $below $slice_tree]
     if {$late eq ""} continue
-    set count [expr {int(($target - $late - $taken) / $stage)}]
+    set count [expr {int(($target - $late - $taken) / $stage + 0.5)}]
     set here $taken
     set leaf [expr {[llength [lindex $below 2]] == 0}]
     if {$count >= 1 && ($leaf || [string match ICG* [[$inst getMaster] getName]])} {
@@ -231,7 +241,78 @@ set root [[$block findBTerm clk] getNet]
 set ::clock_trim_count 0
 set ::clock_trim_stage 30.0
 set tree [clock_tree $root]
-set target [expr {[group_below max $tree $slice_tree] - $tolerance / 2}]
+set slice_times {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wqf_slice"} {
+    lappend slice_times [expr {[iterm_arrival [$inst findITerm clk]] + $slice_tree}]
+  }
+}
+if {[llength $slice_times] != 4} {
+  error "balance_tree.tcl: expected four slice clock pins, found [llength $slice_times]"
+}
+set target [expr {[tcl::mathop::+ {*}$slice_times] / 4.0 + $target_offset}]
+
+# A clock gate moves up past the tree builder's delay buffers right above it
+# while its registers stay at or after floor; a buffer that then drives nothing
+# leaves.
+proc raise_gate {gate floor slice_tree} {
+  set below [clock_tree [output_net $gate]]
+  set moved 0
+  while {1} {
+    set late [group_below max $below $slice_tree]
+    if {$late eq ""} break
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} break
+    set step [expr {[iterm_arrival [$driver findITerm Y]] - [iterm_arrival [$driver findITerm A]]}]
+    if {$late - $step < $floor} break
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    if {[llength [$feed getITerms]] == 1} {
+      remove_stage [$driver getName]
+    }
+    estimate_parasitics -placement
+    incr moved
+  }
+  return [list $moved [group_below max $below $slice_tree]]
+}
+
+# Gates named in ::clock_early_gates (post_cts.tcl) clock registers that capture
+# input ports. Their registers are brought a little before the target, and the
+# trim leaves them alone: an input's hold counts from the mean arrival with the
+# derates on both clock paths, so a capture register late in the tree needs hold
+# cells on every bit of the bus.
+foreach name $::clock_early_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "balance_tree.tcl: no clock gate $name"
+  }
+  lassign [raise_gate $gate [expr {$target - $early_by}] $slice_tree] moved late
+  puts [format "balance_tree.tcl: %s moved up past %d delay buffers, its registers at %.1f ps" $name $moved $late]
+}
+
+# The tree builder balances the gates' subtrees against the free registers with
+# chains of delay buffers above the gates, and left some gated groups 50 ps after
+# the target: in run t17 slice 3's WQE buffer launched at 841 ps into the output
+# register at 760 ps, 82 ps short of setup. Every other gate whose registers lie
+# after the target moves up, down to the target.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::clock_early_gates} continue
+  lassign [raise_gate $inst [expr {$target - $tolerance / 2}] $slice_tree] moved late
+  if {$moved} {
+    incr raised
+    puts [format "balance_tree.tcl: %s moved up past %d delay buffers, its registers at %.1f ps" [$inst getName] $moved $late]
+  }
+}
+puts "balance_tree.tcl: $raised late clock gates moved up"
+
 for {set round 1} {$round <= 5} {incr round} {
   set tree [clock_tree $root]
   set earliest [group_below min $tree $slice_tree]

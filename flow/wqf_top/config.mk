@@ -72,9 +72,20 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps above zero. At 20 ps, 9,700 endpoints took 14,600
+# hold cells, half of them on the completion inputs by their pins, where global
+# routing then overflowed (run t15). The flow counts port budgets from the mean
+# arrival at the top's own registers; sign-off counts them from all registers,
+# the slices' included, whose mean lies later at FF, so the inputs keep more.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# Run t16's overflow fell from 16,788 congested cells at the fifth iteration to
+# 6,630 at the twentieth, so the router gets twice the stock 30 iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # final
 # The slice's own GDS is merged into the top's. A development run on views of a

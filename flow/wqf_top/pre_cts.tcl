@@ -22,3 +22,7 @@ set ::hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t
 # not lengthen a path whose setup margin it needed. Allowed to, it met hold with
 # 14,145 cells and left setup at -20 ps, which the routed repair takes up.
 set ::hold_repair_args {-max_buffer_percent 80 -allow_setup_violations}
+
+# scan chains in clock-gate order (scan_reorder.tcl)
+source [file join [file dirname [info script]] scan_reorder.tcl]
+scan_reorder 32 4 $::env(REPORTS_DIR)/scan_reorder.txt

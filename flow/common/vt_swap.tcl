@@ -1,0 +1,129 @@
+# Setup repair on the routed database by threshold-voltage swap only.
+# A cell of one Vt has the same outline and pins in every other Vt of the kit,
+# so a swap needs no new placement or routing, only a new final report and GDS.
+# Cells on paths that miss setup (plus a margin) go to the SLVT flavour; a swap
+# whose cell lies on a path that then misses hold (plus a margin) is undone.
+# Runs in the flow's environment on a variant whose results folder holds
+# 6_eco_in.odb and .sdc, and writes 6_1_fill.odb and .sdc there.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics, read once for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_in.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+}
+
+set setup_margin [expr {[info exists ::env(VT_SWAP_SETUP_MARGIN)] ? $::env(VT_SWAP_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(VT_SWAP_HOLD_MARGIN)] ? $::env(VT_SWAP_HOLD_MARGIN) : 3}]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts "vt_swap.tcl: $label"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+report_state "before"
+
+# the SLVT twin of a master, if it has the same outline and pin boxes
+proc faster_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set twin [$::db findMaster "${stem}SL"]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return ""
+    }
+    set a [$mterm getBBox]
+    set b [$other getBBox]
+    if {[$a xMin] != [$b xMin] || [$a yMin] != [$b yMin] || [$a xMax] != [$b xMax] || [$a yMax] != [$b yMax]} {
+      return ""
+    }
+  }
+  if {[get_lib_cells -quiet */[$twin getName]] eq ""} {
+    return ""
+  }
+  return [$twin getName]
+}
+
+# instances on paths whose slack is below the limit
+proc path_instances {delay limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne ""} {
+        dict set found [get_full_name $inst] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# swapped instance -> its master before
+set swapped [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set count 0
+  foreach name [path_instances max $setup_margin] {
+    if {[dict exists $swapped $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst isDoNotTouch]} continue
+    set twin [faster_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    dict set swapped $name [[$inst getMaster] getName]
+    replace_cell $name $twin
+    incr count
+  }
+  # undo swaps on paths that now come too close to a hold miss
+  set undone 0
+  foreach name [path_instances min $hold_margin] {
+    if {![dict exists $swapped $name]} continue
+    replace_cell $name [dict get $swapped $name]
+    dict unset swapped $name
+    incr undone
+  }
+  puts "vt_swap.tcl: pass $pass, $count cells to SLVT, $undone undone for hold"
+  report_worst_slack -max
+  if {$count == 0} break
+}
+puts "vt_swap.tcl: [dict size $swapped] cells swapped to SLVT in all"
+set report [open $::env(REPORTS_DIR)/6_vt_swap.txt w]
+dict for {name master} $swapped {
+  puts $report "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $report
+report_state "after"
+
+# The swaps go onto a fresh copy of the routed database: extraction put this
+# session's wires into its own order and dropped the router's patches, which
+# lost 16,761 V1 enclosures in the slice's GDS (first trial of this stage).
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/6_eco_in.odb
+set fresh_block [[$fresh getChip] getBlock]
+dict for {name master} $swapped {
+  set inst [$fresh_block findInst $name]
+  set twin [$fresh findMaster [[[$block findInst $name] getMaster] getName]]
+  if {$inst eq "NULL" || $twin eq "NULL" || ![$inst swapMaster $twin]} {
+    error "vt_swap.tcl: $name could not take [[[$block findInst $name] getMaster] getName]"
+  }
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

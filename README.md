@@ -17,12 +17,13 @@ the left band.
 
 ## Targets and results
 
-Not signed off. The slice is routed, streamed to GDS and has been through a
-whole `signoff run`, which reads SIGNOFF OPEN with 23 checks passed and
-routing, slack, clocks and electrical open (run s5; its figures are in
-`runs/signoff.csv`, written by `signoff run --record`). The top has a clock
-tree that meets hold, but its global route still overflows, so it has no detailed
-route, GDS or sign-off run yet (run t13). Figures come from the runs named,
+Not signed off. The slice is routed, streamed to GDS, repaired by a Vt swap
+on the routed database and has been through a whole `signoff run`, which
+reads SIGNOFF OPEN with 23 checks passed and routing, slack, clocks and
+electrical open (run s5v; its figures are in `runs/signoff.csv`, written by
+`signoff run --record`). The top has a clock tree that meets hold with 4,906
+hold cells, but its global route still overflows in the left band, so it has
+no detailed route, GDS or sign-off run yet (runs t14 to t19). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -30,16 +31,16 @@ SRAMs' typical-only views are estimates.
 |---|---|---|---|
 | WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, signoff run of s5 |
 | poll completion to host request, far slice | at most 13 cycles | 10 | bench `latency`, signoff run of s5 |
-| slice setup WNS at SS, routed | 0 | -84.2 ps, 649 endpoints, TNS -15.4 ns; TT +52.4 ps, FF +117.4 ps | s5 sign-off |
-| slice hold WNS, routed | 0 | +9.4 ps at SS, +4.8 ps at FF | s5 sign-off |
-| slice setup and hold in `shift` | 0 | +6.45 ns, hold as in `func` | s5 sign-off |
-| slice DRC, LVS, antennas | clean | LVS passes; 0 in the judged DRC rules; 2 router spacing violations at SRAM pins; antennas not judged, since the kit has no antenna rules | s5 sign-off |
-| slice static IR drop | within 3% | 0.46% (3.2 mV) | s5 sign-off |
-| slice slew and clock slew | within limits | 119 pins over 320 ps at SS; clock slew 81 ps on 9 pins at TT (limit 60) | s5 sign-off |
+| slice setup WNS at SS, routed | 0 | -50.9 ps, 57 endpoints, TNS -0.84 ns; TT +67.2 ps, FF +126.8 ps (s5 before its Vt swap: -84.2 ps, 649 endpoints) | s5v sign-off |
+| slice hold WNS, routed | 0 | +9.4 ps at SS, +4.9 ps at FF | s5v sign-off |
+| slice setup and hold in `shift` | 0 | +6.45 ns, hold as in `func` | s5v sign-off |
+| slice DRC, LVS, antennas | clean | LVS passes; 0 in the judged DRC rules; 2 router spacing violations at SRAM pins; antennas not judged, since the kit has no antenna rules | s5v sign-off |
+| slice static IR drop | within 3% | 0.46% (3.2 mV) | s5v sign-off |
+| slice slew and clock slew | within limits | 108 pins over 320 ps at SS; clock slew 81 ps on 9 pins at TT (limit 60) | s5v sign-off |
 | slice utilization | 54% | 53.3% placed, 58.0% routed | s5 |
-| top setup WNS at SS, after the tree | 0 at sign-off | +1.2 ps after setup repair, -114.9 ps after hold repair | t13 |
-| top hold WNS at FF, after the tree | 0 at sign-off | +18.8 ps, with 27,824 hold cells | t13 |
-| top global route | no overflow | over 20,000 congested cells at iteration 5 | t13 |
+| top setup WNS at SS, after the tree | 0 at sign-off | -81.6 ps after hold repair, on `wqe_ready` into the WQE output register (t13: -114.9 ps) | t18 |
+| top hold WNS at FF, after the tree | 0 at sign-off | +10.0 ps (the repair's margin), with 4,906 hold cells (t13: 27,824) | t18 |
+| top global route | no overflow | see runs/t14_t19_top_tree.rst | t17 to t19 |
 | top routed timing, DRC, LVS, IR | met, clean, within 3% | not run | |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
@@ -48,7 +49,7 @@ SRAMs' typical-only views are estimates.
 | SRAM macros | 22 | 22 | s5, t13 |
 | outline | L in a box of about 1.5:1 | 404.3 x 596.2 um, 1.47:1, notch 17.1% of the box | t13 |
 | channels between slices | at most 12 um | 11.9, 11.9 and 10.6 um | floorplan of t13 |
-| SLVT share | at most 35% of cells | 18.0% in the slice, 10.0% at the top | o1 |
+| SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; slice 26 of 30 and 18 of 20 | signoff mutants at c8aaeb8; slice again in the s5 sign-off |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | pass on the clock-tree netlists of o1, not yet on final ones | o1 |
@@ -81,11 +82,13 @@ corner, each in a session of its own), `top-place`, `top-cts`, `top-grt`,
 `top-route`, `top-final`, `top-handoff` and `top-signoff`. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
 and then the project's own checks (`make own-checks` runs only those). It has
-not run end to end yet. The slice's stages have run to GDS and through
-`slice-signoff` (run s5); the top's stages from detailed routing on, its GDS
-merge and the hand-off copies are untested. `make slice-eco` and `make
-top-eco` run the routed repair stage, which is not yet usable (see Open
-items).
+not run end to end yet. The slice's stages have run to GDS, through
+`slice-eco` and through `slice-signoff` (runs s5 and s5v); the top's stages
+from detailed routing on, its GDS merge and the hand-off copies are untested.
+`make slice-eco` and `make top-eco` run `flow/common/vt_swap.tcl` on the
+routed database: cells on paths that miss setup go to their SLVT twins, which
+have the same outline and pins, so no wire changes; `top-eco` has not run. The
+slice's sign-off and the top's views read the slice after that stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, Rumur (Debian package `rumur`, for `make model` only) and the
@@ -113,26 +116,29 @@ output; nothing in it is committed.
 Every check that cannot pass yet stands in `signoff/pending` with its figure
 and reason. The main ones:
 
-* The top's global route overflows at the hub's upper right corner, by the
-  `hcpl_*` pins, and at the left band beside the channel between slices 1
-  and 2. The flow cannot take a global route with overflow on to detailed
-  routing, so the top has no detailed route, GDS or sign-off run
-  (runs/t8_t13_top_floorplan.rst).
-* The top's tree is levelled at SS only. At FF, groups behind long
-  delay-buffer chains arrive up to 113 ps after others, and hold repair
-  needs 27,824 cells and gives up 116 ps of setup to meet hold. About 8,200
-  of those cells sit by the `hcpl_*` pins, where they make the hub's
-  congestion, so the tree has to be levelled at FF before the top can
-  route.
-* The slice misses setup at SS by 84 ps, mostly on the retire broadcast into
-  the 24 issue entries' counts (runs/s5_slice_first_pass.rst). Its run also
-  left 119 slew misses, unbuffered `scan_out` ports, clock slew over 60 ps
-  at typical on 9 pins and 2 router violations. With the flow changes of
-  6ef7d81 the tree's repair reached +9.3 ps, but that run (s6) stopped at
-  global routing on one overflowed gcell at the slice's edge.
-* The routed repair stage (`make slice-eco`, `make top-eco`) repairs on
-  extracted parasitics, but its detailed route reroutes the whole block, so
-  no ECO has been applied.
+* The top's global route overflows in the left band at 200 to 280 um, where
+  slice 2's and slice 1's WQE pins meet the merge's chained buses beside the
+  channel between the two slices. The flow cannot take a global route with
+  overflow on to detailed routing, so the top has no detailed route, GDS or
+  sign-off run (runs/t14_t19_top_tree.rst).
+* The top's tree and hold repair were reworked in runs t14 to t18: a trim to
+  a target after the slices' registers in place of the latest leaf, late clock
+  gates moved up past the tree builder's delay buffers, scan chains in
+  clock-net order, hold repair with delay cells only and kept off the nets
+  nearest `wqe_ready` and the core reset. Hold cells fell from 27,824 to 4,906. The
+  WQE output register still comes early at SS and late at FF against the
+  mean arrival, so `wqe_ready`, with 550 ps of its cycle outside, misses setup
+  by up to 106 ps once its paths meet hold.
+* The slice misses setup at SS by 51 ps after its Vt swap, on the reset from
+  `rst_n` into the issue entries and on one cache clock gate enable (run s5v).
+  Its run also left 108 slew misses, unbuffered `scan_out` ports, clock slew
+  over 60 ps at typical on 9 pins and 2 router violations. The flow changes
+  of 6ef7d81 that addressed the slew and the ports were taken back, since
+  their run (s6) stopped at global routing on one overflowed gcell at the
+  slice's edge; the slice flow in the repository is the one that built s5.
+* The routed stage changes Vt only. A repair that resizes or buffers needs an
+  incremental detailed route, and the router's ECO run rerouted the whole
+  block (843,000 violations in its first pass), so none is applied.
 * The project's own checks (`make own-checks`) have not run on routed
   databases of both levels, since the top is not routed.
 * The slice and the top are much larger than the estimates, the slice
