@@ -234,4 +234,4 @@ named in the records, reduced for the repository with
      - L in a 404.3 x 596.2 um box
      - t18: 4,906 hold cells (t13: 27,824)
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t19_top_tree`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`.

@@ -235,6 +235,34 @@ proc give_back {tree target tolerance slice_tree} {
   return $removed
 }
 
+# Clock gates that the tree builder left with no clock net go on the net that
+# feeds the nearest other gate. On run t21's placement it left one of the
+# request arbiter's entry gates off the tree (seen in a probe session of the
+# tree alone); the trim below then levels its registers with the rest.
+set gate_locations {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend gate_locations [list {*}[$inst getLocation] [[$inst findITerm CLK] getNet]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach entry $gate_locations {
+    lassign $entry gx gy net
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "balance_tree.tcl: [$inst getName] has no clock net and no other gate has one"
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+  puts "balance_tree.tcl: [$inst getName] had no clock net, now on [[lindex $best 1] getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root [[$block findBTerm clk] getNet]
@@ -256,13 +284,18 @@ set target [expr {[tcl::mathop::+ {*}$slice_times] / 4.0 + $target_offset}]
 # while its registers stay at or after floor; a buffer that then drives nothing
 # leaves.
 proc raise_gate {gate floor slice_tree} {
-  set below [clock_tree [output_net $gate]]
+  set out [output_net $gate]
+  if {$out eq "NULL"} {
+    return [list 0 ""]
+  }
+  set below [clock_tree $out]
   set moved 0
   while {1} {
     set late [group_below max $below $slice_tree]
     if {$late eq ""} break
     set clock_pin [$gate findITerm CLK]
     set feed [$clock_pin getNet]
+    if {$feed eq "NULL"} { puts "balance_tree.tcl: [$gate getName] has no clock net"; break }
     set driver ""
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -303,8 +336,15 @@ foreach name $::clock_early_gates {
 # register at 760 ps, 82 ps short of setup. Every other gate whose registers lie
 # after the target moves up, down to the target.
 set raised 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::clock_early_gates} continue
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $::clock_early_gates} {
+    lappend gates [$inst getName]
+  }
+}
+# by name, since a raise can remove a delay buffer that a list of instances holds
+foreach name $gates {
+  set inst [$block findInst $name]
   lassign [raise_gate $inst [expr {$target - $tolerance / 2}] $slice_tree] moved late
   if {$moved} {
     incr raised

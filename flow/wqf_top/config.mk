@@ -87,6 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # 6,630 at the twentieth, so the router gets twice the stock 30 iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
+# detailed route
+# The slice's router held its last 2 violations from the sixth iteration to the
+# nineteenth (run s4); the top's route stops after 16.
+export DETAILED_ROUTE_END_ITERATION = 16
+
 # final
 # The slice's own GDS is merged into the top's. A development run on views of a
 # placed slice, which has no GDS yet, sets WQF_NO_SLICE_GDS = 1 and so streams

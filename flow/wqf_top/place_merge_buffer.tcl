@@ -3,8 +3,11 @@
 # channel beside slice 3 and across a channel between slices as along the
 # bottom band. It laid the buffer there and in the hub's edge, in the way of
 # slices 1 and 2's host wires (runs t9 and t10). Its cells are therefore put in
-# the bottom band's rows, from slice 3's clamps leftward, before global
-# placement, and fixed like the clamps.
+# the bottom band's rows before global placement, and fixed like the clamps.
+# They start at the band's left end, by the left band: from slice 3's end of
+# the band (runs t11 to t19), the buffer's 520-bit output was as short up the
+# channel beside slice 3 and through the channel between slices 1 and 2 as
+# along the bands, and global routing overflowed in that channel (run t19).
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
@@ -43,15 +46,15 @@ set index 0
 set placed 0
 foreach row $band_rows {
   lassign $row row_y x0 x1 orient site
-  set x [expr {$x0 + (min($x1, $band_right - $halo) - $x0) / $site * $site}]
+  set x [expr {$x0 + (max($x0, $column_left + $halo) - $x0 + $site - 1) / $site * $site}]
+  set right [expr {min($x1, $band_right - $halo)}]
   set count 0
   while {$index < [llength $cells] && $count < $per_row} {
     set inst [lindex $cells $index]
     set width [[$inst getMaster] getWidth]
-    set x [expr {$x - $width}]
-    if {$x < $column_left} break
+    if {$x + $width > $right} break
     if {![clear_of $fixed $row_y $x $width]} {
-      set x [expr {$x - $site}]
+      set x [expr {$x + $site}]
       continue
     }
     $inst setOrient $orient
@@ -59,7 +62,7 @@ foreach row $band_rows {
     $inst setPlacementStatus FIRM
     dict lappend fixed $row_y [list $x [expr {$x + $width}]]
     # two sites between cells, for the legalizer and the repair buffers
-    set x [expr {$x - 2 * $site}]
+    set x [expr {$x + $width + 2 * $site}]
     incr index
     incr count
     incr placed

@@ -1,9 +1,9 @@
-Runs t14 to t19: the top's tree, hold repair and global route
+Runs t14 to t21: the top's tree, hold repair and global route
 ==============================================================
 
-Runs t14 to t19 took the top at d423ade (RTL freeze) from the placement of
+Runs t14 to t21 took the top at d423ade (RTL freeze) from the placement of
 run t13 through the clock tree and global routing. t14 to t17 use the views of
-run s5's routed slice; t18 and t19 the views of run s5v (the same slice after
+run s5's routed slice; t18 to t21 the views of run s5v (the same slice after
 its Vt swap), written by ``make top-slice-views``, one corner a session.
 Each run changed the tree or the repair after it. Floorplan and placement ran
 again for t16, since the configuration changed; t17 to t19 start from t16's
@@ -83,19 +83,35 @@ Changes, run by run
        output register bits (412 endpoints) through a delay cell on the
        enable's fan-out, and to ``wqe_credit[3]`` (-106 ps, three wire
        buffers to its register by slice 3's buffer)
-     - see below
+     - 16,168 at iteration 5, 14,703 at 10, 9,215 at 15, 5,720 at 20, over
+       20,000 at 25, 9,916 at 30
    * - t19
-     - as t18, with 5% of M4 to M7 held back (trial setting, not in the
-       repository)
+     - as t18, with 5% of M4 to M7, 15% of M3 and 20% of M2 held back from
+       global routing (the repository's setting from t21 on)
      - as t18
-     - see below
+     - 15,504 at iteration 5, 7,961 at 15, 4,828 at 20, 6,897 at 25, 3,514
+       at 30, 1,211 at 35
+   * - t20
+     - as t19, with the CUGR global router (``-use_cugr``)
+     - as t18
+     - finished in 27 s with 12,500 nets over capacity, then stopped in the
+       resizer's repair (RSZ-0074); not pursued
+   * - t21
+     - slice 3's WQE buffer at the bottom band's left end, by the left band,
+       instead of at slice 3's end; placed again
+     - T21_CTS
+     - T21_GRT
 
 The hold cells by the completion pins fell from 8,246 (t13) to a few hundred,
-and the hub's corner left the congestion report. What remains in the report
-is horizontal congestion in the left band at 200 to 280 um, where slice 2's
-WQE pins (at the top of its left edge) and slice 1's (at the bottom of its
-left edge) meet the merge's chained buses and the channel between the two
-slices.
+and the hub's corner left the congestion report. At t19's twentieth iteration
+3,377 of the 4,582 congested cells between x 40 and 80 um and y 200 and 280 um
+were horizontal, in the channel between slices 1 and 2 (from its mouth at
+x 46 um eastward), and the WQE merge's nets made 35,390 of the 36,049 net
+entries in their reports.
+Slice 3's buffer sat at slice 3's end of the bottom band, and its 520-bit
+output reached the chain in the left band as short up beside the column and
+west through that channel as along the bands. Run t21 puts the buffer at the
+band's other end.
 
 The trim of t18 moves a group by whole 30 ps stages, and its give-back step
 takes a stage off any group over 10 ps past the target, so about 160 stages

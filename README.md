@@ -40,7 +40,7 @@ SRAMs' typical-only views are estimates.
 | slice utilization | 54% | 53.3% placed, 58.0% routed | s5 |
 | top setup WNS at SS, after the tree | 0 at sign-off | -81.6 ps after hold repair, on `wqe_ready` into the WQE output register (t13: -114.9 ps) | t18 |
 | top hold WNS at FF, after the tree | 0 at sign-off | +10.0 ps (the repair's margin), with 4,906 hold cells (t13: 27,824) | t18 |
-| top global route | no overflow | see runs/t14_t19_top_tree.rst | t17 to t19 |
+| top global route | no overflow | see runs/t14_t21_top_tree.rst | t17 to t19 |
 | top routed timing, DRC, LVS, IR | met, clean, within 3% | not run | |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
@@ -120,7 +120,7 @@ and reason. The main ones:
   slice 2's and slice 1's WQE pins meet the merge's chained buses beside the
   channel between the two slices. The flow cannot take a global route with
   overflow on to detailed routing, so the top has no detailed route, GDS or
-  sign-off run (runs/t14_t19_top_tree.rst).
+  sign-off run (runs/t14_t21_top_tree.rst).
 * The top's tree and hold repair were reworked in runs t14 to t18: a trim to
   a target after the slices' registers in place of the latest leaf, late clock
   gates moved up past the tree builder's delay buffers, scan chains in
