@@ -99,8 +99,16 @@ Changes, run by run
    * - t21
      - slice 3's WQE buffer at the bottom band's left end, by the left band,
        instead of at slice 3's end; placed again
-     - T21_CTS
-     - T21_GRT
+     - one entry gate of the request arbiter left with no clock net by the
+       builder, put on the nearest gate's feed; 11 late gates raised, 389
+       stages; 5,094 hold cells; setup -119.2 ps in the flow's report, again
+       on ``wqe_ready`` into the output register and ``wqe_credit[3]``
+     - 287 congested cells at iteration 5 and none after 9 (0 overflow on
+       every layer, 15.7% of the resources used, 332 s); the repair after
+       global routing then put 53 slew buffers on nets over the slices, 6
+       of which the legalizer could not place (DPL-0036), so that repair is
+       skipped. At global route: setup -162.2 ps on ``wqe_ready`` to
+       ``wqe_credit[3]``, 397 endpoints, TNS -23.8 ns; 27 hold misses
 
 The hold cells by the completion pins fell from 8,246 (t13) to a few hundred,
 and the hub's corner left the congestion report. At t19's twentieth iteration

@@ -83,6 +83,11 @@ export TNS_END_PERCENT = 100
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# The repair after global routing put 53 slew buffers on nets that cross the
+# slices over M7, where no row lies within the legalizer's reach, and detailed
+# placement failed on 6 of them (DPL-0036, run t21). Timing is repaired once,
+# after the tree, as in the slice.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Run t16's overflow fell from 16,788 congested cells at the fifth iteration to
 # 6,630 at the twentieth, so the router gets twice the stock 30 iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
