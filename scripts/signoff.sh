@@ -75,7 +75,7 @@ run_signoff() {
 
 # every level to GDS, then the command on both levels
 if [ "$scope" = all ]; then
-  build slice-final
+  build slice-eco
   build top-slice-views
   build top-final
   lines=$work/summary.d/$((next++))_built

@@ -9,11 +9,11 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_place.png" width="220" alt="placed top level: the L-shaped die with four slices">
+<img src="runs/wqf_top_place.png" width="220" alt="placed top level of run t21: the L-shaped die with four slices">
 
-The placed top level (run t13): three slices in the left column, the fourth
-at the bottom right, the host-side hub under the notch and the WQE merge in
-the left band.
+The placed top level (run t21): three slices in the left column, the fourth
+at the bottom right, the host-side hub under the notch, the WQE merge in the
+left band and slice 3's WQE buffer at the left end of the bottom band.
 
 ## Targets and results
 
