@@ -222,16 +222,27 @@ named in the records, reduced for the repository with
      - 2 router violations; 0 in the judged DRC rules
      - 163.6 um square, 58.0% utilization
      - 60,572 placed, 1,015 swapped to SLVT
-   * - t14 to t19
+   * - t14 to t20
      - ``wqf_top``
-     - d423ade, views of s5 (t14 to t17) and s5v (t18, t19)
+     - d423ade, views of s5 (t14 to t17) and s5v (t18 to t20)
      - clock tree, global route
      - t18: -81.6 after the tree
      - 
      - t18: +10.0 (margin 10)
-     - see record
+     - t19: 1,211 congested cells at iteration 35
      - not routed
      - L in a 404.3 x 596.2 um box
      - t18: 4,906 hold cells (t13: 27,824)
+   * - t21
+     - ``wqf_top``
+     - d423ade, views of s5v, slice 3's WQE buffer at the bottom band's left end
+     - clock tree, global route, detailed route (running)
+     - -119.2 after the tree, -162.2 at global route
+     - -23.8 at global route
+     - +10.0 after the tree (margin 10); 27 misses at global route
+     - 0
+     - 1,242 router violations after iteration 9
+     - L in a 404.3 x 596.2 um box
+     - 5,094 hold cells
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`.

@@ -75,5 +75,6 @@ swap. The slew misses, the clock pin slew at typical (81.3 ps on 9 pins) and
 the two M4 spacing violations at two cache SRAM pins are s5's, since the stage
 changes no wire.
 
-Sign-off: ``build/signoff/wqf_slice_eco`` (not committed); figures in
+Sign-off: ``build/signoff/wqf_slice`` (not committed; run with ``--out
+build/signoff/wqf_slice_eco`` and moved there for the top's ``levels`` check); figures in
 ``runs/signoff.csv``.

@@ -21,9 +21,10 @@ Not signed off. The slice is routed, streamed to GDS, repaired by a Vt swap
 on the routed database and has been through a whole `signoff run`, which
 reads SIGNOFF OPEN with 23 checks passed and routing, slack, clocks and
 electrical open (run s5v; its figures are in `runs/signoff.csv`, written by
-`signoff run --record`). The top has a clock tree that meets hold with 4,906
-hold cells, but its global route still overflows in the left band, so it has
-no detailed route, GDS or sign-off run yet (runs t14 to t19). Figures come from the runs named,
+`signoff run --record`). The top's global route has no overflow since slice
+3's WQE buffer moved to the left end of the bottom band; its detailed route
+was still running at this commit, so the top has no routed database, GDS or
+sign-off run yet (runs t14 to t21). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -38,10 +39,10 @@ SRAMs' typical-only views are estimates.
 | slice static IR drop | within 3% | 0.46% (3.2 mV) | s5v sign-off |
 | slice slew and clock slew | within limits | 108 pins over 320 ps at SS; clock slew 81 ps on 9 pins at TT (limit 60) | s5v sign-off |
 | slice utilization | 54% | 53.3% placed, 58.0% routed | s5 |
-| top setup WNS at SS, after the tree | 0 at sign-off | -81.6 ps after hold repair, on `wqe_ready` into the WQE output register (t13: -114.9 ps) | t18 |
-| top hold WNS at FF, after the tree | 0 at sign-off | +10.0 ps (the repair's margin), with 4,906 hold cells (t13: 27,824) | t18 |
-| top global route | no overflow | see runs/t14_t21_top_tree.rst | t17 to t19 |
-| top routed timing, DRC, LVS, IR | met, clean, within 3% | not run | |
+| top setup WNS at SS | 0 at sign-off | -119.2 ps after the tree, -162.2 ps at global route (397 endpoints, TNS -23.8 ns), on `wqe_ready` into the WQE output and credit registers | t21 |
+| top hold WNS at FF | 0 at sign-off | +10.0 ps after the tree (the repair's margin), with 5,094 hold cells (t13: 27,824); 27 misses at global route | t21 |
+| top global route | no overflow | 0 overflow after 9 iterations (t13 to t20: thousands of congested cells) | t21 |
+| top routed timing, DRC, LVS, IR | met, clean, within 3% | not yet: 1,242 router violations after the tenth of 16 iterations, most by slice 3's WQE buffer | t21 |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
 | cells at the top | about 13,000 | 31,051 at synthesis | t8 |
@@ -116,19 +117,19 @@ output; nothing in it is committed.
 Every check that cannot pass yet stands in `signoff/pending` with its figure
 and reason. The main ones:
 
-* The top's global route overflows in the left band at 200 to 280 um, where
-  slice 2's and slice 1's WQE pins meet the merge's chained buses beside the
-  channel between the two slices. The flow cannot take a global route with
-  overflow on to detailed routing, so the top has no detailed route, GDS or
-  sign-off run (runs/t14_t21_top_tree.rst).
-* The top's tree and hold repair were reworked in runs t14 to t18: a trim to
+* The top's detailed route leaves its violations in the square at the left
+  end of the bottom band where slice 3's WQE buffer stands, its cells fixed
+  two sites apart (1,242 after the tenth iteration). The buffer needs more
+  room, or fewer rows' worth of cells per row, before the top can route
+  clean (runs/t21_top_route.rst).
+* The top's tree and hold repair were reworked in runs t14 to t21: a trim to
   a target after the slices' registers in place of the latest leaf, late clock
   gates moved up past the tree builder's delay buffers, scan chains in
   clock-net order, hold repair with delay cells only and kept off the nets
   nearest `wqe_ready` and the core reset. Hold cells fell from 27,824 to 4,906. The
   WQE output register still comes early at SS and late at FF against the
   mean arrival, so `wqe_ready`, with 550 ps of its cycle outside, misses setup
-  by up to 106 ps once its paths meet hold.
+  by 162 ps at global route once its paths meet hold (run t21).
 * The slice misses setup at SS by 51 ps after its Vt swap, on the reset from
   `rst_n` into the issue entries and on one cache clock gate enable (run s5v).
   Its run also left 108 slew misses, unbuffered `scan_out` ports, clock slew
