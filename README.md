@@ -22,9 +22,9 @@ on the routed database and has been through a whole `signoff run`, which
 reads SIGNOFF OPEN with 23 checks passed and routing, slack, clocks and
 electrical open (run s5v; its figures are in `runs/signoff.csv`, written by
 `signoff run --record`). The top's global route has no overflow since slice
-3's WQE buffer moved to the left end of the bottom band; its detailed route
-was still running at this commit, so the top has no routed database, GDS or
-sign-off run yet (runs t14 to t21). Figures come from the runs named,
+3's WQE buffer moved to the left end of the bottom band, and its detailed
+route ends with 142 violations, 134 of them by that buffer; its final report,
+GDS and sign-off run were still running at this commit (runs t14 to t21). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -42,7 +42,7 @@ SRAMs' typical-only views are estimates.
 | top setup WNS at SS | 0 at sign-off | -119.2 ps after the tree, -162.2 ps at global route (397 endpoints, TNS -23.8 ns), on `wqe_ready` into the WQE output and credit registers | t21 |
 | top hold WNS at FF | 0 at sign-off | +10.0 ps after the tree (the repair's margin), with 5,094 hold cells (t13: 27,824); 27 misses at global route | t21 |
 | top global route | no overflow | 0 overflow after 9 iterations (t13 to t20: thousands of congested cells) | t21 |
-| top routed timing, DRC, LVS, IR | met, clean, within 3% | not yet: 1,242 router violations after the tenth of 16 iterations, most by slice 3's WQE buffer | t21 |
+| top routed timing, DRC, LVS, IR | met, clean, within 3% | routed with 142 router violations after 17 iterations, 134 by slice 3's WQE buffer; sign-off not yet run | t21 |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
 | cells at the top | about 13,000 | 31,051 at synthesis | t8 |
@@ -119,7 +119,7 @@ and reason. The main ones:
 
 * The top's detailed route leaves its violations in the square at the left
   end of the bottom band where slice 3's WQE buffer stands, its cells fixed
-  two sites apart (1,242 after the tenth iteration). The buffer needs more
+  two sites apart (134 of the 142 left after 17 iterations). The buffer needs more
   room, or fewer rows' worth of cells per row, before the top can route
   clean (runs/t21_top_route.rst).
 * The top's tree and hold repair were reworked in runs t14 to t21: a trim to
