@@ -236,13 +236,13 @@ named in the records, reduced for the repository with
    * - t21
      - ``wqf_top``
      - d423ade, views of s5v, slice 3's WQE buffer at the bottom band's left end
-     - clock tree, global route, detailed route (running)
-     - -119.2 after the tree, -162.2 at global route
-     - -23.8 at global route
-     - +10.0 after the tree (margin 10); 27 misses at global route
+     - routed, GDS, whole sign-off run
+     - -212.3 (routed, extracted); -162.2 at global route
+     - -44.2
+     - -32.4 (FF), 466 endpoints
      - 0
-     - 1,242 router violations after iteration 9
+     - 139 router violations and 30 DRC markers, at slice 3's WQE buffer
      - L in a 404.3 x 596.2 um box
-     - 5,094 hold cells
+     - 48,353 placed, 5,094 hold cells
 
 Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`.

@@ -22,9 +22,10 @@ on the routed database and has been through a whole `signoff run`, which
 reads SIGNOFF OPEN with 23 checks passed and routing, slack, clocks and
 electrical open (run s5v; its figures are in `runs/signoff.csv`, written by
 `signoff run --record`). The top's global route has no overflow since slice
-3's WQE buffer moved to the left end of the bottom band, and its detailed
-route ends with 142 violations, 134 of them by that buffer; its final report,
-GDS and sign-off run were still running at this commit (runs t14 to t21). Figures come from the runs named,
+3's WQE buffer moved to the left end of the bottom band; its detailed route
+ends with 142 violations, 134 of them by that buffer, and its GDS has been
+through a whole `signoff run` with many misses (run t21, see
+`runs/t21_top_route.rst`). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -39,16 +40,17 @@ SRAMs' typical-only views are estimates.
 | slice static IR drop | within 3% | 0.46% (3.2 mV) | s5v sign-off |
 | slice slew and clock slew | within limits | 108 pins over 320 ps at SS; clock slew 81 ps on 9 pins at TT (limit 60) | s5v sign-off |
 | slice utilization | 54% | 53.3% placed, 58.0% routed | s5 |
-| top setup WNS at SS | 0 at sign-off | -119.2 ps after the tree, -162.2 ps at global route (397 endpoints, TNS -23.8 ns), on `wqe_ready` into the WQE output and credit registers | t21 |
-| top hold WNS at FF | 0 at sign-off | +10.0 ps after the tree (the repair's margin), with 5,094 hold cells (t13: 27,824); 27 misses at global route | t21 |
+| top setup WNS in `func` | 0 | SS -212.3 ps (536 endpoints, TNS -44.2 ns), TT -10.6 ps, FF met; worst from slice 3's WQE buffer and `wqe_ready` into `wqe_credit[3]` | t21 sign-off |
+| top hold WNS in `func` | 0 | SS -15.7 ps, TT -26.0 ps, FF -32.4 ps (466 endpoints, TNS -5.07 ns), from slice 1's WQE outputs into its buffer; 5,094 hold cells (t13: 27,824) | t21 sign-off |
 | top global route | no overflow | 0 overflow after 9 iterations (t13 to t20: thousands of congested cells) | t21 |
-| top routed timing, DRC, LVS, IR | met, clean, within 3% | routed with 142 router violations after 17 iterations, 134 by slice 3's WQE buffer; sign-off not yet run | t21 |
+| top DRC, LVS | clean | 142 router violations (134 by slice 3's WQE buffer); LVS 17 shorts and VDDS open; DRC 30 markers in 7 judged rules, all at that buffer | t21 sign-off |
+| top static IR drop | within 1.8% | VDD 3.20%, VSS 2.90%; VDDS in pieces, not judged | t21 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
-| cells at the top | about 13,000 | 31,051 at synthesis | t8 |
-| cells in all | about 113,000 | 209,283 at synthesis | s5, t8 |
+| cells at the top | about 13,000 | 32,101 at synthesis, 48,353 routed | t21 |
+| cells in all | about 113,000 | 209,283 at synthesis (s5, t8); 194,210 logic cells by sign-off's count | t21 sign-off |
 | SRAM macros | 22 | 22 | s5, t13 |
-| outline | L in a box of about 1.5:1 | 404.3 x 596.2 um, 1.47:1, notch 17.1% of the box | t13 |
+| outline | L in a box of about 1.5:1 | 404.3 x 596.2 um, 1.47:1, notch 17.1% of the box (199,810 um2 without it) | t13, t21 |
 | channels between slices | at most 12 um | 11.9, 11.9 and 10.6 um | floorplan of t13 |
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
@@ -85,7 +87,8 @@ rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
 and then the project's own checks (`make own-checks` runs only those). It has
 not run end to end yet. The slice's stages have run to GDS, through
 `slice-eco` and through `slice-signoff` (runs s5 and s5v); the top's stages
-from detailed routing on, its GDS merge and the hand-off copies are untested.
+have run to GDS with the slice's GDS merged, and through `signoff run` (run
+t21); `top-eco` and the hand-off copies are untested.
 `make slice-eco` and `make top-eco` run `flow/common/vt_swap.tcl` on the
 routed database: cells on paths that miss setup go to their SLVT twins, which
 have the same outline and pins, so no wire changes; `top-eco` has not run. The
@@ -122,6 +125,16 @@ and reason. The main ones:
   two sites apart (134 of the 142 left after 17 iterations). The buffer needs more
   room, or fewer rows' worth of cells per row, before the top can route
   clean (runs/t21_top_route.rst).
+* The top's switched rail VDDS is in pieces: the VDD pins of slices 0, 1 and
+  3 do not reach its grid (sign-off's grid, macros, LVS and IR checks, run
+  t21). The cause in the top's grid script has not been traced. Static drop
+  of VDD and VSS is 3.2% and 2.9% against 1.8%, worst at a tag RAM.
+* The top's port registers stand up to 121 ps from the mean clock arrival at
+  SS (limit 50), since the trim leaves late groups alone; 525 pins miss the
+  slew limit, most on the clamp groups' enables, since the repair after
+  global routing is skipped; hold misses by up to 32 ps at FF on slice 1's
+  WQE outputs into its buffer, with routed parasitics and no repair after the
+  tree.
 * The top's tree and hold repair were reworked in runs t14 to t21: a trim to
   a target after the slices' registers in place of the latest leaf, late clock
   gates moved up past the tree builder's delay buffers, scan chains in
@@ -140,8 +153,8 @@ and reason. The main ones:
 * The routed stage changes Vt only. A repair that resizes or buffers needs an
   incremental detailed route, and the router's ECO run rerouted the whole
   block (843,000 violations in its first pass), so none is applied.
-* The project's own checks (`make own-checks`) have not run on routed
-  databases of both levels, since the top is not routed.
+* The project's own checks (`make own-checks`) have not run on the routed
+  databases of both levels: the top was routed at the end of this work.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,608 clamps. The
