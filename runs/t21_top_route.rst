@@ -111,6 +111,12 @@ it), an L of about 199,810 um2 without the notch.
 Sign-off: ``build/signoff/wqf_top`` (not committed); figures in
 ``runs/signoff.csv``.
 
+Pictures (``make top-route-images``): the routed layout,
+``runs/wqf_top_route.png``, and the congestion of a fresh global route on the
+global route's database, ``runs/wqf_top_congestion.png``, in which the left
+band beside slices 1 and 2, the channel beside the column and the square of
+slice 3's buffer are the busiest places.
+
 What was not done
 -----------------
 
