@@ -102,8 +102,11 @@ The run read SIGNOFF FAIL: 7 checks passed; 14 (gatesim, equiv, rtl,
 structure, crossings, placement, antenna, power, corners, parasitics, sdc,
 constrained, exceptions, record) failed only because a pending row written
 before the route stood under them while nothing under them failed, so their
-own items pass; those rows are removed. Open: macros, grid, routing, ir, drc,
-lvs, slack, clocks, electrical, levels. Shift-mode setup is +6.10 ns at SS.
+own items pass; those rows are removed. A later run of eleven of them alone
+(``--only``, no sign-off) at 26c4c38 reads placement, structure, equiv,
+crossings, rtl, parasitics, corners, sdc, constrained and exceptions PASS and
+antenna not applicable; gatesim and power were not run again. Open: macros,
+grid, routing, ir, drc, lvs, slack, clocks, electrical, levels. Shift-mode setup is +6.10 ns at SS.
 Power on the workload at TT is 214.5 mW (the slices' runs included).
 Utilization 48.7%; die 404.3 x 596.2 um box (241,026 um2 as sign-off counts
 it), an L of about 199,810 um2 without the notch.
