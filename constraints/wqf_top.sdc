@@ -28,10 +28,12 @@ set_clock_uncertainty -setup [expr {0.03 * $reg_clk_period}] [get_clocks reg_clk
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 # test controls
-# scan_mode selects the clamp enable (scan_slice_off in test mode, SLICE_CTRL.CLAMP otherwise); it is static in every mode
+# scan_mode selects the clamp enable (scan_slice_off in test mode, SLICE_CTRL.CLAMP otherwise); it is static in every mode.
+# The flow leaves scan_mode and scan_slice_off free and unconstrained: the resizer does not buffer a net held by
+# case analysis, and both nets span the die (4.35 ns of slew at the clamps in run t21).
 if {$shift_mode} {
   set_case_analysis 1 [get_ports scan_mode]
-} else {
+} elseif {$wqf_mode ne "flow"} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 # scan_en is 1 in shift and 0 in capture and functional operation; the flow leaves it free
@@ -43,7 +45,7 @@ if {$shift_mode} {
 # scan_slice_off closes the clamps in shift_off and opens them in shift; outside test mode it is masked
 if {$wqf_mode eq "shift_off"} {
   set_case_analysis 1 [get_ports scan_slice_off]
-} else {
+} elseif {$wqf_mode ne "flow"} {
   set_case_analysis 0 [get_ports scan_slice_off]
 }
 

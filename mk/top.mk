@@ -28,6 +28,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --set SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   $(if $(WQF_NO_SLICE_GDS),--set WQF_NO_SLICE_GDS=$(WQF_NO_SLICE_GDS)) \
   --track floorplan=flow/common/scan_swap.tcl --track floorplan=flow/wqf_top/floorplan.py \
+  --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl \
   --track place=flow/common/scan_stitch.tcl --track place=flow/wqf_top/place_clamps.tcl \
   --track place=flow/wqf_top/place_merge_buffer.tcl \
   --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/scan_reorder.tcl \
@@ -101,19 +102,28 @@ top-route:
 top-final:
 	$(MAKE) --no-print-directory top-flow TOP_UPTO=final
 
-# Timing repair on the routed database, as a variant of its own (see slice-eco)
+# Hold repair on the routed database, as a variant of its own (see slice-eco):
+# hold_eco.tcl adds delay cells with extracted parasitics, routes the touched
+# nets again and writes its 6_1_fill.odb; the flow's final report and GDS steps
+# follow. It also adds the switched rail's pins (vdds_pins.tcl) where the
+# routed database predates them. Sign-off reads the eco variant
+# (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
+TOP_HOLD_ECO_MARGIN ?= 10
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
   PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 "DONT_USE_CELLS=$(TOP_DONT_USE)" "TOP_RTL=$(TOP_RTL)" \
   SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(if $(WQF_NO_SLICE_GDS),WQF_NO_SLICE_GDS=$(WQF_NO_SLICE_GDS))
-top-eco: top-final
+top-eco:
+	test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "top-eco: no routed top in $(TOP_RESULTS): run top-final"; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco
+	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/vdds_pins.tcl
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 
 # slices against the top's registers, one corner a session
 TOP_BALANCE_DB ?= $(TOP_RESULTS)/4_cts.odb

@@ -58,12 +58,17 @@ foreach name {VDD VDDS VSS} {
 }
 
 set die [$block getDieArea]
+# The array's columns stand at 20 um + 50 um k: a 16 um pad then fits the
+# 20 um band between slice 0 and the notch (x 210 to 230 um), which with
+# columns at 25 um + 50 um k had no bump above the notch's corner and drew its
+# VDD 236 um along the straps (2.4% static drop in run t21's sign-off).
+set column_origin [expr {20 * $dbu}]
 set sources {VDD {} VDDS {} VSS {}}
 set bumps {}
 set half [expr {$pad / 2}]
-for {set column 0} {$column * $pitch + $pitch / 2 < [$die xMax]} {incr column} {
+for {set column 0} {$column * $pitch + $column_origin < [$die xMax]} {incr column} {
   for {set row 0} {$row * $pitch + $pitch / 2 < [$die yMax]} {incr row} {
-    set x [expr {$column * $pitch + $pitch / 2}]
+    set x [expr {$column * $pitch + $column_origin}]
     set y [expr {$row * $pitch + $pitch / 2}]
     set x0 [expr {$x - $half}]
     set y0 [expr {$y - $half}]

@@ -50,7 +50,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/join_vss.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
@@ -65,6 +65,12 @@ export GPL_TIMING_DRIVEN = 0
 # routability is judged by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+# The one repair of slew and load runs on placement estimates, ahead of the
+# tree's and the hold repair's changes and of the routed wires: it aims 20%
+# inside the limits. Routed, run t21 had 480 pins over the slew limit, most
+# within 20% of it, after a repair without margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/flow_checks.tcl
 
 # clock tree and repair
@@ -85,9 +91,11 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # The repair after global routing put 53 slew buffers on nets that cross the
 # slices over M7, where no row lies within the legalizer's reach, and detailed
-# placement failed on 6 of them (DPL-0036, run t21). Timing is repaired once,
-# after the tree, as in the slice.
-export SKIP_INCREMENTAL_REPAIR = 1
+# placement failed on 6 of them (DPL-0036, run t21), so runs t21 and t22
+# skipped it; run t22 then had a 169 ps wire with 508 ps of slew on its worst
+# path at global routing. pre_global_route.tcl gives that stage's detailed
+# placement the reach to the rows beside a slice.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Run t16's overflow fell from 16,788 congested cells at the fifth iteration to
 # 6,630 at the twentieth, so the router gets twice the stock 30 iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose

@@ -64,6 +64,12 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
-# tag RAMs: supply pins on M4
+# tag RAMs: 44 supply pins of each net across the RAM on M4
+# The RAM is 8.4 um wide, so the top's M5 straps at 5.4 um cross it once or
+# twice, and its current ran along one 0.12 um strap: 22 mV of static drop at
+# the RAM in run t21, against 14 mV elsewhere. Its own M5 straps every 1.08 um
+# join each pin seven times, and the top's M6 straps over it.
 define_pdn_grid -name tag_ram -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid tag_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid tag_ram -layers {M4 M5}
+add_pdn_connect -grid tag_ram -layers {M5 M6}

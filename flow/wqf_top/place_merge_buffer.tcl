@@ -37,11 +37,23 @@ if {![llength $cells] || $band_top eq {}} {
 set band_rows {}
 foreach row $rows {
   lassign $row row_y x0 x1
-  if {$row_y + 270 <= $band_top - $halo && $x1 > $column_left} {
+  if {$row_y + 270 <= $band_top - $halo && $x1 > $column_left + $halo && $x0 < $band_right - $halo} {
     lappend band_rows $row
   }
 }
-set per_row [expr {int(ceil(double([llength $cells]) / [llength $band_rows] * 2.5))}]
+# The buffer takes the lower 60% of the band's rows and about 32 um of their
+# length from the left end, at about 36% of that area. Packed into 40% of the
+# rows with two sites between cells (86% of its area), it left the router 134
+# violations in that square (run t21).
+set width_sum 0
+foreach inst $cells {
+  set width_sum [expr {$width_sum + [[$inst getMaster] getWidth]}]
+}
+set per_row [expr {int(ceil(double([llength $cells]) / ([llength $band_rows] * 0.6)))}]
+set site_width [lindex [lindex $band_rows 0] 4]
+set target_width [expr {32 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gap_sites [expr {max(2, int(($target_width - double($width_sum) / [llength $cells] * $per_row) / $per_row / $site_width))}]
+puts "place_merge_buffer.tcl: $per_row cells a row, $gap_sites sites between cells"
 set index 0
 set placed 0
 foreach row $band_rows {
@@ -61,8 +73,8 @@ foreach row $band_rows {
     $inst setLocation $x $row_y
     $inst setPlacementStatus FIRM
     dict lappend fixed $row_y [list $x [expr {$x + $width}]]
-    # two sites between cells, for the legalizer and the repair buffers
-    set x [expr {$x + $width + 2 * $site}]
+    # spaced for the router, the legalizer and the repair buffers
+    set x [expr {$x + $width + $gap_sites * $site}]
     incr index
     incr count
     incr placed

@@ -18,10 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # scan paths between the trimmed branches and the wire-bound ones, whose skew
 # the trim, made at SS, leaves open at FF.
 set ::hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-# The repair also stopped in one pass at -93 ps with setup at -3 ps: it would
-# not lengthen a path whose setup margin it needed. Allowed to, it met hold with
-# 14,145 cells and left setup at -20 ps, which the routed repair takes up.
-set ::hold_repair_args {-max_buffer_percent 80 -allow_setup_violations}
+# The repair may not lengthen a path whose setup margin it needs. Allowed to
+# (run t8 and on), it put a 120 ps delay cell on the WQE credit's enable, which
+# missed setup by 200 ps at global routing (run t22); the routed hold repair
+# (hold_eco.tcl) takes up what is left.
+set ::hold_repair_args {-max_buffer_percent 80}
 
 # scan chains in clock-gate order (scan_reorder.tcl)
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -9,3 +9,19 @@
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.05
+
+# Legalization after the repair at global routing
+# The repair puts buffers along a net's route, and a net that crosses a slice
+# over M7 gets some over the slice, at most 82 um from the nearest row: the
+# flow's detailed placement, which moves a cell at most 500 sites and 100 rows,
+# could not place 6 of 53 (DPL-0036, run t21). Within this stage it may move
+# a cell up to 1,600 sites (86 um) and 320 rows (86 um).
+if {[info commands wqf_detailed_placement] eq ""} {
+  rename detailed_placement wqf_detailed_placement
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {1600 320}
+    }
+    return [wqf_detailed_placement {*}$args]
+  }
+}

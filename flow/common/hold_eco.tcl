@@ -1,0 +1,124 @@
+# Hold repair on the routed database, with extracted parasitics.
+# Delay cells go in where paths miss hold (plus a margin); every cell that was
+# placed before stays where it is (LOCKED through detailed placement), and only
+# the nets whose pins changed lose their wires and are routed again.
+# Runs in the flow's environment on a variant whose results folder holds
+# 6_eco_in.odb and .sdc, and writes 6_1_fill.odb and .sdc there for the final
+# report and GDS. Sources the level's POST_PDN_TCL pin script when
+# HOLD_ECO_PINS_TCL names one, so that a routed database gets pins added to
+# its grid since.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+set hold_margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
+set route_iterations [expr {[info exists ::env(HOLD_ECO_ROUTE_ITERATIONS)] ? $::env(HOLD_ECO_ROUTE_ITERATIONS) : 8}]
+set block [ord::get_db_block]
+
+if {[info exists ::env(HOLD_ECO_PINS_TCL)] && $::env(HOLD_ECO_PINS_TCL) ne ""} {
+  source $::env(HOLD_ECO_PINS_TCL)
+}
+
+# extracted parasitics, read once for each corner
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+proc report_state {label} {
+  puts "hold_eco.tcl: $label"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+}
+read_extracted 6_eco_in
+report_state "before"
+
+# instances as routed, locked through the repair's detailed placement
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# hold only, with the platform's delay cells; setup paths are not lengthened
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set buffers [get_lib_cells {*/BUFx*_ASAP7_75t_*}]
+set_dont_use $buffers
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+set_dont_use $hold_cells
+unset_dont_use $buffers
+set_dont_use $::env(DONT_USE_CELLS)
+# Where the locked rows have no room near a new cell (run t21: 1,013 cells,
+# DPL-0036, many by slice pins in the full left band and clamp channels), the
+# neighbours are freed and may move a little, and a new cell may go up to 86 um
+# from where the repair put it; the moved cells' nets are routed again too.
+if {[catch {detailed_placement} message]} {
+  puts "hold_eco.tcl: detailed placement with the routed cells locked failed ($message); again with them free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement {86 86}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net whose pins were added, resized or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed"
+
+global_route -end_incremental
+set route_args [list -droute_end_iter $route_iterations -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_extracted 6_eco_out
+report_state "after"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,48 @@
+# Pins of the switched rail on each slice grid's M9 straps
+# The top grid gets its VDD and VSS pins on M9 from pdngen; the slice grids,
+# which carry VDDS, get none. VDDS is four islands, one over each slice, each
+# fed by the bumps over its slice and joined through the package, so without
+# pins on each island sign-off's grid check finds all but one of them cut off
+# (run t21). Every M9 strap of VDDS becomes a pin shape of the VDDS port.
+set block [ord::get_db_block]
+set m9 [[ord::get_db_tech] findLayer M9]
+set vdds [$block findNet VDDS]
+if {$vdds eq "NULL"} {
+  error "vdds_pins.tcl: no VDDS net"
+}
+set bterm [$block findBTerm VDDS]
+if {$bterm eq "NULL"} {
+  set bterm [odb::dbBTerm_create $vdds VDDS]
+}
+$bterm setSigType POWER
+$bterm setIoType INOUT
+$bterm setSpecial
+set pins 0
+foreach swire [$vdds getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+    incr pins
+  }
+}
+# one island for each slice, each with pin shapes
+set islands 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "wqf_slice"} continue
+  set edge [$slice getBBox]
+  set over 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] >= [$edge xMin] && [$box xMax] <= [$edge xMax] && [$box yMax] > [$edge yMin] && [$box yMin] < [$edge yMax]} {
+        incr over
+      }
+    }
+  }
+  if {$over == 0} {
+    error "vdds_pins.tcl: no VDDS pin over [$slice getName]"
+  }
+  incr islands
+}
+puts "vdds_pins.tcl: $pins VDDS pin shapes on M9 over $islands slices"
