@@ -156,8 +156,9 @@ top-handoff: top-final
 	cd $(TOP_HANDOFF) && mv 6_final.gds wqf_top.gds && mv 6_final.v wqf_top.v && mv 6_final.spef wqf_top.spef && ls -l . wqf_slice
 
 TOP_SIGNOFF ?= build/s3_be_top_signoff
-top-signoff: top-final
-	signoff run signoff/wqf_top.toml -j $(TOP_THREADS) -D top=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
+top-signoff:
+	test -f $(TOP_ECO_RESULTS)/6_final.odb || { echo "top-signoff: no repaired top in $(TOP_ECO_RESULTS): run top-final and top-eco"; exit 1; }
+	signoff run signoff/wqf_top.toml -j $(TOP_THREADS) -D top=$(TOP_ECO_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
 	  --out $(TOP_SIGNOFF)
 
 top-early:

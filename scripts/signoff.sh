@@ -78,6 +78,7 @@ if [ "$scope" = all ]; then
   build slice-eco
   build top-slice-views
   build top-final
+  build top-eco
   lines=$work/summary.d/$((next++))_built
   for file in "$slice_results/6_final.gds" "$slice_results/6_final.odb" "$slice_views/wqf_slice.lef" \
     "$slice_views/wqf_slice_slow.lib" "$slice_views/wqf_slice_fast.lib" "$top_results/6_final.gds" \

@@ -3,7 +3,8 @@ design = "designs/wqf_top.json"
 patience = 3
 
 [vars]
-top = "build/wqf_top/results/asap7/wqf_top/base"
+# the top after its routed hold repair (make top-eco)
+top = "build/wqf_top/results/asap7/wqf_top/eco"
 slice_views = "build/wqf_top/slice"
 # the slice after its Vt swap on the routed database (make slice-eco)
 slice = "build/wqf_slice/results/asap7/wqf_slice/eco"

@@ -41,6 +41,10 @@ proc report_state {label} {
 read_extracted 6_eco_in
 report_state "before"
 
+# Fillers out first: locked, they would leave the legalizer no room at all
+# (every new cell failed on run t21 with them in).
+remove_fillers
+
 # instances as routed, locked through the repair's detailed placement
 set before [dict create]
 set locked {}
@@ -52,7 +56,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
 global_route -start_incremental
 
 # hold only, with the platform's delay cells; setup paths are not lengthened
@@ -65,16 +68,46 @@ set_dont_use $hold_cells
 unset_dont_use $buffers
 set_dont_use $::env(DONT_USE_CELLS)
 # Where the locked rows have no room near a new cell (run t21: 1,013 cells,
-# DPL-0036, many by slice pins in the full left band and clamp channels), the
-# neighbours are freed and may move a little, and a new cell may go up to 86 um
-# from where the repair put it; the moved cells' nets are routed again too.
-if {[catch {detailed_placement} message]} {
-  puts "hold_eco.tcl: detailed placement with the routed cells locked failed ($message); again with them free"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# DPL-0036, most by slice 1's WQE pins in the full left band and in the
+# clamps' channel), the cells that the legalizer names are taken out again
+# and their endpoints keep their hold misses. A wider reach (86 um) or freed
+# neighbours each kept the legalizer busy for over 15 minutes on run t21.
+set dropped 0
+set dirty {}
+for {set round 0} {$round < 4} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set names {}
+  foreach line [split $output \n] {
+    if {[regexp {DPL-0035\]\s+(\S+)\s*$} $line -> name] && ![dict exists $before $name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] in {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}} {
+        lappend names $name
+      }
+    }
   }
-  detailed_placement -max_displacement {86 86}
+  # remove_buffers with no names would strip every buffer, the clock tree too
+  if {![llength $names]} {
+    error "hold_eco.tcl: detailed placement failed ($message) on no new delay cell that could be taken out"
+  }
+  # the nets on both sides of a removed cell are routed again
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend dirty [[$iterm getNet] getName]
+      }
+    }
+  }
+  remove_buffers {*}$names
+  incr dropped [llength $names]
+  puts "hold_eco.tcl: round $round, [llength $names] new delay cells that found no room taken out again"
 }
+if {$failed} {
+  error "hold_eco.tcl: detailed placement still failed after taking out $dropped delay cells"
+}
+puts "hold_eco.tcl: $dropped new delay cells taken out for want of room"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -95,6 +128,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $dirty {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
 set destroyed 0
