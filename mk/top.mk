@@ -28,7 +28,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --set SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   $(if $(WQF_NO_SLICE_GDS),--set WQF_NO_SLICE_GDS=$(WQF_NO_SLICE_GDS)) \
   --track floorplan=flow/common/scan_swap.tcl --track floorplan=flow/wqf_top/floorplan.py \
-  --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl \
+  --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/join_vdds.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl \
   --track place=flow/common/scan_stitch.tcl --track place=flow/wqf_top/place_clamps.tcl \
   --track place=flow/wqf_top/place_merge_buffer.tcl \
   --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/scan_reorder.tcl \
@@ -105,8 +105,8 @@ top-final:
 # Hold repair on the routed database, as a variant of its own (see slice-eco):
 # hold_eco.tcl adds delay cells with extracted parasitics, routes the touched
 # nets again and writes its 6_1_fill.odb; the flow's final report and GDS steps
-# follow. It also adds the switched rail's pins (vdds_pins.tcl) where the
-# routed database predates them. Sign-off reads the eco variant
+# follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
+# the routed database predates them. Sign-off reads the eco variant
 # (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
 TOP_HOLD_ECO_MARGIN ?= 10
@@ -121,7 +121,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/vdds_pins.tcl
+	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 

@@ -144,7 +144,16 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed"
+# odb drops a net's wire when a pin leaves the net, so the repair's own nets
+# have none by now; the loop above catches the rest
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed, $unrouted signal nets without wires to route"
+
 
 global_route -end_incremental
 set route_args [list -droute_end_iter $route_iterations -verbose 1 \

@@ -15,12 +15,14 @@ set_global_routing_layer_adjustment M4-M7 0.05
 # over M7 gets some over the slice, at most 82 um from the nearest row: the
 # flow's detailed placement, which moves a cell at most 500 sites and 100 rows,
 # could not place 6 of 53 (DPL-0036, run t21). Within this stage it may move
-# a cell up to 1,600 sites (86 um) and 320 rows (86 um).
+# a cell up to 86 um each way (the limits are in microns). Run t23 ran with
+# limits of 1,600 and 320 um, read as sites and rows by mistake; its cells
+# moved at most 66.5 um, so the bound of 86 um gives the same placement.
 if {[info commands wqf_detailed_placement] eq ""} {
   rename detailed_placement wqf_detailed_placement
   proc detailed_placement {args} {
     if {"-max_displacement" ni $args} {
-      lappend args -max_displacement {1600 320}
+      lappend args -max_displacement {86 86}
     }
     return [wqf_detailed_placement {*}$args]
   }

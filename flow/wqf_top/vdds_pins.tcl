@@ -18,7 +18,9 @@ $bterm setSigType POWER
 $bterm setIoType INOUT
 $bterm setSpecial
 set pins 0
-foreach swire [$vdds getSWires] {
+# a database that has the pins keeps them as they are
+set existing [llength [$bterm getBPins]]
+foreach swire [expr {$existing ? {} : [$vdds getSWires]}] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $m9} continue
     set bpin [odb::dbBPin_create $bterm]
@@ -45,4 +47,4 @@ foreach slice [$block getInsts] {
   }
   incr islands
 }
-puts "vdds_pins.tcl: $pins VDDS pin shapes on M9 over $islands slices"
+puts "vdds_pins.tcl: $pins VDDS pin shapes added on M9 ([expr {$pins + $existing}] in all), over $islands slices"
