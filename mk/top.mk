@@ -110,6 +110,11 @@ top-final:
 # (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
 TOP_HOLD_ECO_MARGIN ?= 10
+# The repair itself is off: on run t23 the router's pass over the repaired
+# database began at 696,024 violations after a tenth of the die, with 3,196
+# nets to route, and was stopped; the cause is not traced. With it off the
+# stage adds the grid's joins and pins and leaves cells and wires as routed.
+TOP_HOLD_ECO_REPAIR ?= 0
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
   PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 "DONT_USE_CELLS=$(TOP_DONT_USE)" "TOP_RTL=$(TOP_RTL)" \
@@ -121,7 +126,8 @@ top-eco:
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
+	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
+	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 

@@ -38,135 +38,139 @@ proc report_state {label} {
   report_worst_slack -min
   report_tns -min
 }
-read_extracted 6_eco_in
-report_state "before"
+# HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
+# grid script alone.
+if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
+  read_extracted 6_eco_in
+  report_state "before"
 
-# Fillers out first: locked, they would leave the legalizer no room at all
-# (every new cell failed on run t21 with them in).
-remove_fillers
+  # Fillers out first: locked, they would leave the legalizer no room at all
+  # (every new cell failed on run t21 with them in).
+  remove_fillers
 
-# instances as routed, locked through the repair's detailed placement
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # instances as routed, locked through the repair's detailed placement
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
 
-global_route -start_incremental
+  global_route -start_incremental
 
-# hold only, with the platform's delay cells; setup paths are not lengthened
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-set buffers [get_lib_cells {*/BUFx*_ASAP7_75t_*}]
-set_dont_use $buffers
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
-set_dont_use $hold_cells
-unset_dont_use $buffers
-set_dont_use $::env(DONT_USE_CELLS)
-# Where the locked rows have no room near a new cell (run t21: 1,013 cells,
-# DPL-0036, most by slice 1's WQE pins in the full left band and in the
-# clamps' channel), the cells that the legalizer names are taken out again
-# and their endpoints keep their hold misses. A wider reach (86 um) or freed
-# neighbours each kept the legalizer busy for over 15 minutes on run t21.
-set dropped 0
-set dirty {}
-for {set round 0} {$round < 4} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_placement} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set names {}
-  foreach line [split $output \n] {
-    if {[regexp {DPL-0035\]\s+(\S+)\s*$} $line -> name] && ![dict exists $before $name]} {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && [[$inst getMaster] getName] in {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}} {
-        lappend names $name
+  # hold only, with the platform's delay cells; setup paths are not lengthened
+  set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  set buffers [get_lib_cells {*/BUFx*_ASAP7_75t_*}]
+  set_dont_use $buffers
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+  set_dont_use $hold_cells
+  unset_dont_use $buffers
+  set_dont_use $::env(DONT_USE_CELLS)
+  # Where the locked rows have no room near a new cell (run t21: 1,013 cells,
+  # DPL-0036, most by slice 1's WQE pins in the full left band and in the
+  # clamps' channel), the cells that the legalizer names are taken out again
+  # and their endpoints keep their hold misses. A wider reach (86 um) or freed
+  # neighbours each kept the legalizer busy for over 15 minutes on run t21.
+  set dropped 0
+  set dirty {}
+  for {set round 0} {$round < 4} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set names {}
+    foreach line [split $output \n] {
+      if {[regexp {DPL-0035\]\s+(\S+)\s*$} $line -> name] && ![dict exists $before $name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] in {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}} {
+          lappend names $name
+        }
+      }
+    }
+    # remove_buffers with no names would strip every buffer, the clock tree too
+    if {![llength $names]} {
+      error "hold_eco.tcl: detailed placement failed ($message) on no new delay cell that could be taken out"
+    }
+    # the nets on both sides of a removed cell are routed again
+    foreach name $names {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend dirty [[$iterm getNet] getName]
+        }
+      }
+    }
+    remove_buffers {*}$names
+    incr dropped [llength $names]
+    puts "hold_eco.tcl: round $round, [llength $names] new delay cells that found no room taken out again"
+  }
+  if {$failed} {
+    error "hold_eco.tcl: detailed placement still failed after taking out $dropped delay cells"
+  }
+  puts "hold_eco.tcl: $dropped new delay cells taken out for want of room"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of every net whose pins were added, resized or moved
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  # remove_buffers with no names would strip every buffer, the clock tree too
-  if {![llength $names]} {
-    error "hold_eco.tcl: detailed placement failed ($message) on no new delay cell that could be taken out"
-  }
-  # the nets on both sides of a removed cell are routed again
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend dirty [[$iterm getNet] getName]
-      }
-    }
-  }
-  remove_buffers {*}$names
-  incr dropped [llength $names]
-  puts "hold_eco.tcl: round $round, [llength $names] new delay cells that found no room taken out again"
-}
-if {$failed} {
-  error "hold_eco.tcl: detailed placement still failed after taking out $dropped delay cells"
-}
-puts "hold_eco.tcl: $dropped new delay cells taken out for want of room"
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of every net whose pins were added, resized or moved
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+  foreach name $dirty {
+    set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      dict set touched $name $net
     }
   }
-}
-foreach name $dirty {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched $name $net
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  # odb drops a net's wire when a pin leaves the net, so the repair's own nets
+  # have none by now; the loop above catches the rest
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
+  puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed, $unrouted signal nets without wires to route"
+
+
+  global_route -end_incremental
+  set route_args [list -droute_end_iter $route_iterations -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  read_extracted 6_eco_out
+  report_state "after"
 }
-# odb drops a net's wire when a pin leaves the net, so the repair's own nets
-# have none by now; the loop above catches the rest
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed, $unrouted signal nets without wires to route"
-
-
-global_route -end_incremental
-set route_args [list -droute_end_iter $route_iterations -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-read_extracted 6_eco_out
-report_state "after"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
