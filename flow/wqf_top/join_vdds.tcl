@@ -141,15 +141,31 @@ for {set i 0} {$i < 2} {incr i} {
     foreach box [concat $vias $stub] {
       odb::dbSBox_destroy $box
     }
-    # and the VDD pin shapes that pdngen put on the stub
+    # and the VDD pin shapes that pdngen put on the stub: pdngen gives the
+    # port one pin with all its shapes, so the pin is made again without
+    # the stub's (destroying the pin took every VDD shape with it, run t23)
     set vdd_pin [$block findBTerm VDD]
     if {$vdd_pin ne "NULL"} {
       foreach bpin [$vdd_pin getBPins] {
+        set kept {}
+        set hit 0
         foreach box [$bpin getBoxes] {
           if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            odb::dbBPin_destroy $bpin
-            break
+            set hit 1
+          } else {
+            lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
+        }
+        if {!$hit} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        if {[llength $kept]} {
+          set again [odb::dbBPin_create $vdd_pin]
+          foreach shape $kept {
+            lassign $shape layer bx0 by0 bx1 by1
+            odb::dbBox_create $again $layer $bx0 $by0 $bx1 $by1
+          }
+          $again setPlacementStatus $status
         }
       }
     }
@@ -187,4 +203,14 @@ foreach a $vdds_m8 {
     incr joined_m8
   }
 }
-puts "join_vdds.tcl: $joined_m9 M9 joins across the column's channels ($stubs_removed VDD stubs given way), $joined_m8 M8 joins from [$slice2 getName] to [$slice3 getName]"
+set vdd_pin [$block findBTerm VDD]
+set vdd_shapes 0
+if {$vdd_pin ne "NULL"} {
+  foreach bpin [$vdd_pin getBPins] {
+    incr vdd_shapes [llength [$bpin getBoxes]]
+  }
+}
+if {$vdd_pin ne "NULL" && $vdd_shapes == 0} {
+  error "join_vdds.tcl: the VDD port has no pin shape left"
+}
+puts "join_vdds.tcl: $vdd_shapes VDD pin shapes; $joined_m9 M9 joins across the column's channels ($stubs_removed VDD stubs given way), $joined_m8 M8 joins from [$slice2 getName] to [$slice3 getName]"
