@@ -244,5 +244,27 @@ named in the records, reduced for the repository with
      - 139 router violations and 30 DRC markers, at slice 3's WQE buffer
      - L in a 404.3 x 596.2 um box
      - 48,353 placed, 5,094 hold cells
+   * - t22
+     - ``wqf_top``
+     - d423ade, views of s5v; VDDS pins, moved bumps, slice 3's WQE buffer spread, slew margins
+     - global route
+     - -199.8 at global route; -115.1 after the tree
+     - -32.4
+     - -43.2 after the tree
+     - 0 after 23 extra iterations
+     - not routed
+     - L in a 404.3 x 596.2 um box
+     - 9,378 repair buffers on placement
+   * - t23
+     - ``wqf_top``
+     - d423ade, views of s5v; t22 with tag RAM straps, hold repair without setup loss, repair at global route
+     - routed, GDS, ECO stage (switched rail joins), whole sign-off run (recorded)
+     - -106.8 (routed, extracted); +0.25 after the tree; -75.7 at global route (flow's ``scan_out``)
+     - -38.9
+     - -35.0 (FF), 604 endpoints
+     - 0
+     - 122 router violations, at slice 2's WQE buffer in the left band
+     - L in a 404.3 x 596.2 um box
+     - 52,920 placed (sign-off's count); 587 hold cells at global route
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`.

@@ -21,16 +21,16 @@ wqf_top,bench_poll_to_request_cycles,10
 wqf_top,bench_power_from_ns,71659.5
 wqf_top,bench_power_to_ns,71915.5
 wqf_top,bench_wqe_per_kcycle,1000
-wqf_top,cell_area_um2,8259.4
+wqf_top,cell_area_um2,8576.98
 wqf_top,core_area_um2,238870
 wqf_top,die_area_um2,241026
 wqf_top,excepted_endpoints,1696
 wqf_top,exceptions,13
-wqf_top,hold_slack_ns,-0.035682
+wqf_top,hold_slack_ns,-0.040966
 wqf_top,max_delays_ns,11
 wqf_top,period_ns,1
-wqf_top,power_mw,214.472
-wqf_top,setup_slack_ns,-0.212294
+wqf_top,power_mw,216.129
+wqf_top,setup_slack_ns,-0.106824
 wqf_top,synth_cells,32101
-wqf_top,timed_endpoints,62102
-wqf_top,wire_length_um,1.44858e+06
+wqf_top,timed_endpoints,62032
+wqf_top,wire_length_um,1.47251e+06

@@ -9,11 +9,11 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_place.png" width="220" alt="placed top level of run t21: the L-shaped die with four slices">
+<img src="runs/wqf_top_place.png" width="220" alt="placed top level of run t23: the L-shaped die with four slices">
 
-The placed top level (run t21): three slices in the left column, the fourth
+The placed top level (run t23): three slices in the left column, the fourth
 at the bottom right, the host-side hub under the notch, the WQE merge in the
-left band and slice 3's WQE buffer at the left end of the bottom band.
+left band and slice 3's WQE buffer spread over the left end of the bottom band.
 
 ## Targets and results
 
@@ -21,11 +21,12 @@ Not signed off. The slice is routed, streamed to GDS, repaired by a Vt swap
 on the routed database and has been through a whole `signoff run`, which
 reads SIGNOFF OPEN with 23 checks passed and routing, slack, clocks and
 electrical open (run s5v; its figures are in `runs/signoff.csv`, written by
-`signoff run --record`). The top's global route has no overflow since slice
-3's WQE buffer moved to the left end of the bottom band; its detailed route
-ends with 142 violations, 134 of them by that buffer, and its GDS has been
-through a whole `signoff run` with many misses (run t21, see
-`runs/t21_top_route.rst`). Figures come from the runs named,
+`signoff run --record`). The top is routed without overflow at global
+routing; its detailed route ends with 122 violations, all but one by slice
+2's WQE buffer in the left band, and its GDS, with the switched rail joined
+in metal by the ECO stage, has been through a whole `signoff run`, which
+reads SIGNOFF OPEN with its misses in `signoff/pending` (run t23, see
+`runs/t22_t23_top.rst`). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -40,23 +41,23 @@ SRAMs' typical-only views are estimates.
 | slice static IR drop | within 3% | 0.46% (3.2 mV) | s5v sign-off |
 | slice slew and clock slew | within limits | 108 pins over 320 ps at SS; clock slew 81 ps on 9 pins at TT (limit 60) | s5v sign-off |
 | slice utilization | 54% | 53.3% placed, 58.0% routed | s5 |
-| top setup WNS in `func` | 0 | SS -212.3 ps (536 endpoints, TNS -44.2 ns), TT -10.6 ps, FF met; worst from slice 3's WQE buffer and `wqe_ready` into `wqe_credit[3]` | t21 sign-off |
-| top hold WNS in `func` | 0 | SS -15.7 ps, TT -26.0 ps, FF -32.4 ps (466 endpoints, TNS -5.07 ns), from slice 1's WQE outputs into its buffer; 5,094 hold cells (t13: 27,824) | t21 sign-off |
-| top global route | no overflow | 0 overflow after 9 iterations (t13 to t20: thousands of congested cells) | t21 |
-| top DRC, LVS | clean | 142 router violations (134 by slice 3's WQE buffer); LVS 17 shorts and VDDS open; DRC 30 markers in 7 judged rules, all at that buffer | t21 sign-off |
-| top static IR drop | within 1.8% | VDD 3.20%, VSS 2.90%; VDDS in pieces, not judged | t21 sign-off |
+| top setup WNS in `func` | 0 | SS -106.8 ps (540 endpoints, TNS -38.9 ns), worst `wqe_ready` into the WQE output register (t21: -212.3 ps) | t23 sign-off |
+| top hold WNS in `func` | 0 | SS -41.0 ps (11 endpoints), TT -37.7 ps, FF -35.0 ps (603 endpoints, TNS -4.06 ns), worst the completion router's input register into the request arbiter's scan input; the routed hold repair is not applied | t23 sign-off |
+| top global route | no overflow | 0 overflow (t13 to t20: thousands of congested cells) | t21, t23 |
+| top DRC, LVS | clean | 122 router violations (121 by slice 2's WQE buffer); LVS 22 shorts there (the recorded run also read the VDD port without its pin, lost to the rail join and fixed at f08ba98); DRC 15 markers in 3 judged rules, all there | t23 sign-off |
+| top static IR drop | within 1.8% | VDD 2.20% at a tag RAM, VDDS 2.99% at slice 1, VSS 2.86% at slice 3 (t21: 3.20% and 2.90%, VDDS not judged) | t23 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,558 at synthesis, 60,572 routed | s5 |
-| cells at the top | about 13,000 | 32,101 at synthesis, 48,353 routed | t21 |
+| cells at the top | about 13,000 | 32,101 at synthesis, 52,920 routed | t23 |
 | cells in all | about 113,000 | 209,283 at synthesis (s5, t8); 194,210 logic cells by sign-off's count | t21 sign-off |
 | SRAM macros | 22 | 22 | s5, t13 |
-| outline | L in a box of about 1.5:1 | 404.3 x 596.2 um, 1.47:1, notch 17.1% of the box (199,810 um2 without it) | t13, t21 |
+| outline | L in a box of about 1.5:1 | 404.3 x 596.2 um, 1.47:1, notch 17.1% of the box (199,810 um2 without it) | t13, t21, t23 |
 | channels between slices | at most 12 um | 11.9, 11.9 and 10.6 um | floorplan of t13 |
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; slice 26 of 30 and 18 of 20 | signoff mutants at c8aaeb8; slice again in the s5 sign-off |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | pass on the clock-tree netlists of o1, not yet on final ones | o1 |
-| hold across the slice boundary, flat | met | -78 ps at SS on a slice with no hold repair | o1 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | pass on the final netlists (slice s5v with top t21, and with top t23) | own checks on t21 and t23 |
+| hold across the slice boundary, flat | met | -24.2 ps at SS from slice 1's WQE outputs into the clamps (views: +21.3 ps); setup -271.5 ps into slice 3's `in_ret_qp` (views: -46.9 ps) | own checks on t23 |
 
 RTL freeze is declared at d423ade. The last changes were made for the
 runs above: the issue entries' clock gates follow residency (after run s4's
@@ -87,12 +88,18 @@ rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
 and then the project's own checks (`make own-checks` runs only those). It has
 not run end to end yet. The slice's stages have run to GDS, through
 `slice-eco` and through `slice-signoff` (runs s5 and s5v); the top's stages
-have run to GDS with the slice's GDS merged, and through `signoff run` (run
-t21); `top-eco` and the hand-off copies are untested.
-`make slice-eco` and `make top-eco` run `flow/common/vt_swap.tcl` on the
-routed database: cells on paths that miss setup go to their SLVT twins, which
-have the same outline and pins, so no wire changes; `top-eco` has not run. The
-slice's sign-off and the top's views read the slice after that stage.
+have run to GDS with the slice's GDS merged, through `top-eco` and through
+`signoff run` (run t23); the hand-off copies are untested.
+`make slice-eco` runs `flow/common/vt_swap.tcl` on the routed slice: cells on
+paths that miss setup go to their SLVT twins, which have the same outline and
+pins, so no wire changes. The slice's sign-off and the top's views read the
+slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
+routed top: it adds the switched rail's joins and pins where the database
+predates them (`flow/wqf_top/eco_grid.tcl`), and can repair hold with delay
+cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`); that repair
+is off, since the router's pass over its result began at 696,024 violations
+on run t23 and was stopped, cause not traced. The top's sign-off reads the
+top after that stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, Rumur (Debian package `rumur`, for `make model` only) and the
@@ -120,29 +127,27 @@ output; nothing in it is committed.
 Every check that cannot pass yet stands in `signoff/pending` with its figure
 and reason. The main ones:
 
-* The top's detailed route leaves its violations in the square at the left
-  end of the bottom band where slice 3's WQE buffer stands, its cells fixed
-  two sites apart (134 of the 142 left after 17 iterations). The buffer needs more
-  room, or fewer rows' worth of cells per row, before the top can route
-  clean (runs/t21_top_route.rst).
-* The top's switched rail VDDS is in pieces: the VDD pins of slices 0, 1 and
-  3 do not reach its grid (sign-off's grid, macros, LVS and IR checks, run
-  t21). The cause in the top's grid script has not been traced. Static drop
-  of VDD and VSS is 3.2% and 2.9% against 1.8%, worst at a tag RAM.
-* The top's port registers stand up to 121 ps from the mean clock arrival at
-  SS (limit 50), since the trim leaves late groups alone; 525 pins miss the
-  slew limit, most on the clamp groups' enables, since the repair after
-  global routing is skipped; hold misses by up to 32 ps at FF on slice 1's
-  WQE outputs into its buffer, with routed parasitics and no repair after the
-  tree.
-* The top's tree and hold repair were reworked in runs t14 to t21: a trim to
-  a target after the slices' registers in place of the latest leaf, late clock
-  gates moved up past the tree builder's delay buffers, scan chains in
-  clock-net order, hold repair with delay cells only and kept off the nets
-  nearest `wqe_ready` and the core reset. Hold cells fell from 27,824 to 4,906. The
-  WQE output register still comes early at SS and late at FF against the
-  mean arrival, so `wqe_ready`, with 550 ps of its cycle outside, misses setup
-  by 162 ps at global route once its paths meet hold (run t21).
+* The top's detailed route leaves 122 violations, all but one in the left
+  band by slice 2's WQE pins, clamps and buffer (run t23); LVS reads 22
+  shorts there. Slice 3's buffer, spread to about 36% of its area, routes
+  clean now; the left band beside slices 1 and 2 is the densest place left
+  (`runs/wqf_top_congestion.png`).
+* Static drop is over the 1.8% limit: VDD 2.20% at a tag RAM and VSS 2.86%
+  at slice 3 (run t23, after tag RAM straps and bumps moved into the band by
+  the notch; t21: 3.20% and 2.90%). The switched rail was four islands, each
+  fed by its own bumps; it is now joined in metal across the column's
+  channels and from slice 2 to slice 3 (`join_vdds.tcl`).
+* Top setup misses by 107 ps at SS on `wqe_ready`, which has 550 ps of its
+  cycle outside, into the WQE output register: that register comes early at
+  SS and late at FF against the mean arrival, so its paths can meet setup or
+  hold but not both. The fix is in the tree or a register on `wqe_ready`,
+  for which the RTL freeze would need this reason. Hold misses by up to
+  41 ps, and the routed hold repair is not applied (see above).
+* The top's port registers stand up to 92 ps from the mean clock arrival at
+  SS (limit 50), since the trim leaves late groups alone; 102 pins miss the
+  slew limit at SS (worst 486 ps), down from 525 once `scan_mode` and
+  `scan_slice_off` were buffered and the repair after global routing came
+  back with room to legalize its buffers beside the slices (run t23).
 * The slice misses setup at SS by 51 ps after its Vt swap, on the reset from
   `rst_n` into the issue entries and on one cache clock gate enable (run s5v).
   Its run also left 108 slew misses, unbuffered `scan_out` ports, clock slew
@@ -150,11 +155,22 @@ and reason. The main ones:
   of 6ef7d81 that addressed the slew and the ports were taken back, since
   their run (s6) stopped at global routing on one overflowed gcell at the
   slice's edge; the slice flow in the repository is the one that built s5.
-* The routed stage changes Vt only. A repair that resizes or buffers needs an
-  incremental detailed route, and the router's ECO run rerouted the whole
-  block (843,000 violations in its first pass), so none is applied.
-* The project's own checks (`make own-checks`) have not run on the routed
-  databases of both levels: the top was routed at the end of this work.
+* The slice's routed stage changes Vt only, and the top's changes no cell.
+  A repair that resizes or buffers needs an incremental detailed route, and
+  the router's ECO pass began at 843,000 violations on the slice and 696,024
+  after a tenth of the die on the top (run t23), so none is applied.
+* The project's own checks (`make own-checks`) ran on run t21's routed top
+  and run s5v's slice: reset, power-down and scan shift simulations pass;
+  flat timing (setup -236 ps, hold -57 ps at SS), clock slew (43 pins over
+  60 ps) and the slice's routed utilization (58.0% against 54 +- 2) fail.
+  On run t23's routed top they read the same: the three simulations pass;
+  flat timing fails (setup -271.5 ps at SS on slice 3's `in_ret_qp` input,
+  where the slice's view reads -46.9 ps; hold -41.0 ps), clock slew fails
+  (40 pins, worst 147 ps) and the slice's utilization fails.
+* `make signoff` has not run end to end from a clean checkout; the top
+  alone took about 2.3 hours from synthesis to GDS in run t23 (82 minutes
+  of it in detailed routing), on top of the slice's flow and both sign-off
+  runs.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,608 clamps. The
