@@ -73,9 +73,17 @@ run_signoff() {
   fi
 }
 
-# every level to GDS, then the command on both levels
+# every level to GDS, then the command on both levels. The slice's sign-off run
+# goes beside the top's flow, and the top's beside the own checks; the top's
+# run waits for the slice's, since its levels check reads that report, and the
+# goals check waits for the top's report.
+slice_signoff=
+top_signoff=
 if [ "$scope" = all ]; then
   build slice-eco
+  run_signoff wqf_slice -D slice="$slice_results" &
+  slice_signoff=$!
+  next=$((next + 1))
   build top-slice-views
   build top-final
   build top-eco
@@ -89,8 +97,10 @@ if [ "$scope" = all ]; then
       echo "FAIL built $file: missing" | tee -a "$lines"
     fi
   done
-  run_signoff wqf_slice -D slice="$slice_results"
-  run_signoff wqf_top -D top="$top_results" -D slice_views="$slice_views" -D slice="$slice_results"
+  wait "$slice_signoff"
+  run_signoff wqf_top -D top="$top_results" -D slice_views="$slice_views" -D slice="$slice_results" &
+  top_signoff=$!
+  next=$((next + 1))
 fi
 
 # the project's own checks on the routed databases; the simulations are single
@@ -125,13 +135,14 @@ step routed "check_routed" \
   --utilization 54 --tolerance 2 --channel-max 12 --slvt-max 35 \
   --slice-pins 'right:0.25-1.0:cpl_*,req_*,cfg_*,stat_*' --slice-pins 'left:0.0-0.67:wqe_*,ret_*' \
   --top-pins 'notch:hreq_*,hcpl_*' --top-pins 'left:wqe_*,ret_*' --top-pins 'bottom:reg_*'
-step goals "goals" \
-  "${PYTHON_EXE:-python3}" scripts/goals.py --report "$signoff_out/wqf_top/report.json" \
-  --limits signoff/wqf_top.limits.toml
 step flat "flat_timing clock_slew" \
   "${PYTHON_EXE:-python3}" scripts/flat_timing.py --top-odb "$top_db" --slice-odb "$slice_db" \
   --views "$slice_views" --sdc constraints/wqf_top.sdc --modes func func_off shift shift_off \
   --corners slow fast typ ${require_routed:+--require-routed} --threads "$threads" --build "$work/flat"
+[ -n "$top_signoff" ] && wait "$top_signoff"
+step goals "goals" \
+  "${PYTHON_EXE:-python3}" scripts/goals.py --report "$signoff_out/wqf_top/report.json" \
+  --limits signoff/wqf_top.limits.toml
 wait "$simulations"
 echo "=== summary ($summary)"
 cat $(ls -d "$work"/summary.d/* | sort -V) >"$summary"
