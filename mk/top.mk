@@ -103,17 +103,20 @@ top-final:
 	$(MAKE) --no-print-directory top-flow TOP_UPTO=final
 
 # Hold repair on the routed database, as a variant of its own (see slice-eco):
-# hold_eco.tcl adds delay cells with extracted parasitics, routes the touched
-# nets again and writes its 6_1_fill.odb; the flow's final report and GDS steps
-# follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
+# hold_eco.tcl adds delay cells with the parasitics of the base variant's final
+# report (6_final.spef, copied as 6_eco_in.spef), routes the touched nets again
+# and writes its 6_1_fill.odb; the flow's final report and GDS steps follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
 # the routed database predates them. Sign-off reads the eco variant
 # (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
 TOP_HOLD_ECO_MARGIN ?= 10
-# The repair itself is off: on run t23 the router's pass over the repaired
-# database began at 696,024 violations after a tenth of the die, with 3,196
-# nets to route, and was stopped; the cause is not traced. With it off the
-# stage adds the grid's joins and pins and leaves cells and wires as routed.
+# The repair itself is off. On run t23 the router's pass over the repaired
+# database began at 696,024 violations; the stage then extracted in its own
+# session, which drops the router's patches, and now reads the SPEF instead
+# (runs/e1_routed_eco.rst). Its trial on t23 then stopped at the router's start
+# on a pin without an access point (DRT-1231), which the stage does not yet
+# handle. With it off the stage adds the grid's joins and pins and leaves
+# cells and wires as routed.
 TOP_HOLD_ECO_REPAIR ?= 0
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
@@ -125,6 +128,7 @@ top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl

@@ -1,4 +1,4 @@
-# Hold repair on the routed database, with extracted parasitics.
+# Hold repair on the routed database, with the routed parasitics.
 # Delay cells go in where paths miss hold (plus a margin); every cell that was
 # placed before stays where it is (LOCKED through detailed placement), and only
 # the nets whose pins changed lose their wires and are routed again.
@@ -22,13 +22,20 @@ if {[info exists ::env(HOLD_ECO_PINS_TCL)] && $::env(HOLD_ECO_PINS_TCL) ne ""} {
   source $::env(HOLD_ECO_PINS_TCL)
 }
 
-# extracted parasitics, read once for each corner
-proc read_extracted {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# Parasitics of the routed database, read once for each corner, from the
+# SPEF that the flow's final report extracted in a session of its own
+# (6_eco_in.spef). Extraction in this session would rewrite the wires in its
+# own order and drop the router's patches: the router's pass over a repaired
+# slice then began at 897,199 violations with 96 new cells, and at 139 with
+# none and no extraction (probes of runs/e1_routed_eco.rst). The result is
+# judged by the flow's final report, which extracts in its own session.
+proc read_routed_parasitics {} {
+  set spef $::env(RESULTS_DIR)/6_eco_in.spef
+  if {![file exists $spef]} {
+    error "hold_eco.tcl: no $spef, the routed parasitics that the repair needs"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 proc report_state {label} {
@@ -41,7 +48,7 @@ proc report_state {label} {
 # HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
 # grid script alone.
 if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
-  read_extracted 6_eco_in
+  read_routed_parasitics
   report_state "before"
 
   # Fillers out first: locked, they would leave the legalizer no room at all
@@ -167,9 +174,6 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-
-  read_extracted 6_eco_out
-  report_state "after"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -203,6 +203,12 @@ foreach a $vdds_m8 {
     incr joined_m8
   }
 }
+# A run on a database that has the joins adds none, and an empty special
+# wire would be written to the DEF as a bare ROUTED, which the GDS merge
+# cannot read (run m1's ECO stage).
+if {![llength [$swire getWires]]} {
+  odb::dbSWire_destroy $swire
+}
 set vdd_pin [$block findBTerm VDD]
 set vdd_shapes 0
 if {$vdd_pin ne "NULL"} {
