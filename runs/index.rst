@@ -266,5 +266,27 @@ named in the records, reduced for the repository with
      - 122 router violations, at slice 2's WQE buffer in the left band
      - L in a 404.3 x 596.2 um box
      - 52,920 placed (sign-off's count); 587 hold cells at global route
+   * - s7
+     - ``wqf_slice``
+     - 6f678ec, rebuilt by ``make signoff`` (run m1, flow of b7c8749)
+     - routed, GDS, Vt swap, whole sign-off run
+     - -50.9 (routed, extracted), as s5v
+     - -0.84
+     - +4.9 (FF)
+     - 0
+     - 2 router violations; 0 in the judged DRC rules
+     - 163.6 um square, 58.0% utilization
+     - 60,572 placed, as s5v
+   * - t24
+     - ``wqf_top``
+     - d423ade with the views of s7, rebuilt by ``make signoff`` (run m1, flow of b7c8749)
+     - routed, GDS (base variant); ECO stage without GDS, fixed and run again on a copy; whole sign-off run
+     - -106.8 (routed, extracted), as t23
+     - -38.9
+     - -35.0 (FF), 603 endpoints
+     - 0
+     - 122 router violations, as t23
+     - L in a 404.3 x 596.2 um box
+     - 52,920 placed (sign-off's count), as t23
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`.

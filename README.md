@@ -26,7 +26,12 @@ routing; its detailed route ends with 122 violations, all but one by slice
 2's WQE buffer in the left band, and its GDS, with the switched rail joined
 in metal by the ECO stage, has been through a whole `signoff run`, which
 reads SIGNOFF OPEN with its misses in `signoff/pending` (run t23, see
-`runs/t22_t23_top.rst`). Figures come from the runs named,
+`runs/t22_t23_top.rst`). `make signoff` has since rebuilt both levels from a
+clean clone of b7c8749 (run m1, `runs/m1_make_signoff.rst`): the slice came
+out equal to s5v figure for figure and the top (t24) with the same timing,
+drop and router count as t23; its ECO stage wrote no GDS, since the rail
+joins, already made at the floorplan, left an empty special wire that the GDS
+merge could not read (fixed since). Figures come from the runs named,
 whose RTL commits are given in `runs/index.rst`; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -85,8 +90,11 @@ only when the content of its inputs changed: `make slice-place`,
 corner, each in a session of its own), `top-place`, `top-cts`, `top-grt`,
 `top-route`, `top-final`, `top-handoff` and `top-signoff`. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
-and then the project's own checks (`make own-checks` runs only those). It has
-not run end to end yet. The slice's stages have run to GDS, through
+and then the project's own checks (`make own-checks` runs only those); the
+slice's sign-off run goes beside the top's flow, and the own checks beside the
+top's sign-off run. It ran end to end once, on a clean clone of b7c8749 in
+4 hours 52 minutes on 10 threads (run m1), and its top ECO stage then wrote no
+GDS (see above). The slice's stages have run to GDS, through
 `slice-eco` and through `slice-signoff` (runs s5 and s5v); the top's stages
 have run to GDS with the slice's GDS merged, through `top-eco` and through
 `signoff run` (run t23); the hand-off copies are untested.
@@ -96,10 +104,14 @@ pins, so no wire changes. The slice's sign-off and the top's views read the
 slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
 routed top: it adds the switched rail's joins and pins where the database
 predates them (`flow/wqf_top/eco_grid.tcl`), and can repair hold with delay
-cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`); that repair
-is off, since the router's pass over its result began at 696,024 violations
-on run t23 and was stopped, cause not traced. The top's sign-off reads the
-top after that stage.
+cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`). That repair
+is off. The router's pass over its result had begun at 696,024 violations on
+run t23; probes on the slice traced this to the extraction in the stage's own
+session, which drops the router's patches (`runs/e1_routed_eco.rst`), and
+the stage now reads the base variant's SPEF instead. Its trial on t23 then
+stopped at the router's start on a pin without an access point (DRT-1231),
+which the stage does not handle yet. The top's sign-off reads the top after
+that stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, Rumur (Debian package `rumur`, for `make model` only) and the
@@ -156,9 +168,12 @@ and reason. The main ones:
   their run (s6) stopped at global routing on one overflowed gcell at the
   slice's edge; the slice flow in the repository is the one that built s5.
 * The slice's routed stage changes Vt only, and the top's changes no cell.
-  A repair that resizes or buffers needs an incremental detailed route, and
-  the router's ECO pass began at 843,000 violations on the slice and 696,024
-  after a tenth of the die on the top (run t23), so none is applied.
+  A repair that resizes or buffers needs an incremental detailed route. The
+  router's ECO pass had begun at 843,000 violations on the slice and 696,024
+  on the top, which the extraction in the stage's session caused (probes
+  e1: 897,199 with it, 231 without it for the same 96 cells, after a third
+  of the slice); on the top the pass now stops at its start on a pin without
+  an access point (DRT-1231), so no such repair is applied yet.
 * The project's own checks (`make own-checks`) ran on run t21's routed top
   and run s5v's slice: reset, power-down and scan shift simulations pass;
   flat timing (setup -236 ps, hold -57 ps at SS), clock slew (43 pins over
@@ -167,10 +182,15 @@ and reason. The main ones:
   flat timing fails (setup -271.5 ps at SS on slice 3's `in_ret_qp` input,
   where the slice's view reads -46.9 ps; hold -41.0 ps), clock slew fails
   (40 pins, worst 147 ps) and the slice's utilization fails.
-* `make signoff` has not run end to end from a clean checkout; the top
-  alone took about 2.3 hours from synthesis to GDS in run t23 (82 minutes
-  of it in detailed routing), on top of the slice's flow and both sign-off
-  runs.
+* `make signoff` ran end to end from a clean clone once (run m1, b7c8749),
+  but its top ECO stage wrote no GDS (an empty special wire left by the rail
+  joins, which the floorplan had already made), so the top's DRC and LVS
+  could not run in it and gatesim, size and equiv found no synthesized
+  netlist (SIGNOFF FAIL). The fix (`join_vdds.tcl`, 2df2479) was run on a
+  copy of that top, whose ECO stage then wrote its GDS, and the checks that
+  the missing files had stopped were run on it alone
+  (`runs/m1_make_signoff.rst`); `make signoff` itself has not run again
+  since the fix.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,608 clamps. The
