@@ -35,8 +35,13 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # functional ports still reach the SRAMs and the clock gates' enables while
-# shifting, so they keep the functional budgets, which fit this period too
+# shifting, so they keep the functional budgets, which fit this period too.
+# Their hold budget is the functional one: the top's registers, wires and
+# repeaters that give the 20 ps are the same in both modes. With 0 here, run
+# s11's routed Vt swap left cfg_wdata[7] at -4.9 ps (SS) and -7.1 ps (FF) in
+# shift, while the flow's repair saw only the functional 20 ps.
+set input_hold 20
 set_input_delay {*}$outside -max 500 [get_ports {rst_n cpl_* req_credit wqe_credit ret_* cfg_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cpl_* req_credit wqe_credit ret_* cfg_*}]
+set_input_delay {*}$outside -min $input_hold [get_ports {rst_n cpl_* req_credit wqe_credit ret_* cfg_*}]
 set_output_delay {*}$outside -max 500 [get_ports {req_valid req_tag* req_qp* req_addr* req_len* wqe_valid wqe_qp* wqe_data* stat_*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_valid req_tag* req_qp* req_addr* req_len* wqe_valid wqe_qp* wqe_data* stat_*}]

@@ -774,7 +774,7 @@ sides of a slice port about the same arrival. Port budgets count from the mean
 clock arrival at the registers. A slice's functional inputs (``cpl_*``,
 ``ret_*``, ``cfg_*``, ``rst_n`` and the two credits) take their hold budget
 partly at the top: their data must arrive at least 20 ps after the mean
-arrival, which the top's register, wires and repeaters give (in the flat run
+arrival, in functional and shift mode alike, which the top's register, wires and repeaters give (in the flat run
 of m1 these inputs of slices 1 to 3 held +45 ps or more with the slice's own
 repair counted from 0), and the flat timing check holds the top to it. Scan
 inputs keep a budget of 0. The ``reg_clk`` tree serves only the front end

@@ -18,7 +18,7 @@ SLICE_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --set "DONT_USE_CELLS=$(SLICE_DONT_USE)" \
   --set "SLICE_RTL=$(SLICE_RTL)" \
   --track floorplan=flow/common/scan_swap.tcl --track place=flow/common/scan_stitch.tcl --track place=flow/common/release_bands.tcl \
-  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/balance_gates.tcl --track cts=flow/common/scan_reorder.tcl \
+  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/balance_gates.tcl --track cts=flow/common/clock_far_sinks.tcl --track cts=flow/common/scan_reorder.tcl \
   --before "floorplan=openroad -python -exit -threads 1 $(CURDIR)/flow/wqf_slice/floorplan.py \
     --odb $(abspath $(SLICE_RESULTS))/1_synth.odb --out $(abspath $(SLICE_WORK))/floorplan" \
   --generated DIE_AREA --generated CORE_AREA --generated MACRO_PLACEMENT_TCL --generated IO_CONSTRAINTS \

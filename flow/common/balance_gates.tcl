@@ -3,7 +3,8 @@
 # corner. That skew fails port registers against the mean arrival and adds
 # hold repair between neighbouring scan flops, so each gate's clock input is
 # delayed by a chain of buffers until its registers' mean arrival meets that of
-# the free registers.
+# the free registers, and a gate whose registers come late is first clocked
+# from a level nearer the root.
 
 proc balance_gate_of { iterm } {
   set net [$iterm getNet]
@@ -55,6 +56,62 @@ proc balance_gate_arrivals { } {
   return $means
 }
 
+# A gate whose registers come late takes its clock from the net above its
+# driving buffer, a tree level nearer the root, while it stays late by over
+# $late_limit ps. Run s11's completion gate drove its registers 46 ps after
+# the free ones on placement estimates, and its port registers stood 78 ps from
+# the mean arrival at sign-off, at SS.
+proc balance_raise_late_gates { late_limit } {
+  set block [ord::get_db_block]
+  set raised 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set means [balance_gate_arrivals]
+    set target [dict get $means ""]
+    set moved 0
+    dict for {name mean} $means {
+      if { $name == "" || $mean - $target <= $late_limit } {
+        continue
+      }
+      set gate [$block findInst $name]
+      set clock [$gate findITerm CLK]
+      set driver "NULL"
+      foreach candidate [[$clock getNet] getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver $candidate
+        }
+      }
+      if { $driver == "NULL" } {
+        continue
+      }
+      set buffer [$driver getInst]
+      if { ![string match BUF* [[$buffer getMaster] getName]] } {
+        puts "balance_gates: $name is late by [format %.1f [expr {$mean - $target}]] and driven by [[$buffer getMaster] getName], left"
+        continue
+      }
+      set above [[$buffer findITerm A] getNet]
+      if { $above == "NULL" || [$above getSigType] ne "CLOCK" } {
+        continue
+      }
+      $clock disconnect
+      $clock connect $above
+      # a buffer left without loads goes
+      set below [[$buffer findITerm Y] getNet]
+      if { [llength [$below getITerms]] == 1 && [llength [$below getBTerms]] == 0 } {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+      }
+      puts "balance_gates: $name late by [format %.1f [expr {$mean - $target}]], clocked from [$above getName] above [$buffer getName]"
+      incr moved
+      incr raised
+    }
+    if { $moved == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $raised
+}
+
 proc balance_clock_gates { master } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
@@ -62,6 +119,8 @@ proc balance_clock_gates { master } {
     error "balance_gates: no master $master"
   }
   set inserted 0
+  set raised [balance_raise_late_gates 20.0]
+  puts "balance_gates: $raised gate inputs raised a level"
 
   # The first pass delays the earliest gate alone, which gives one buffer's
   # delay. Each later pass adds a buffer wherever a gate is still early by over

@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# far clock sinks behind a buffer of their own, where the level asks for it
+if { [info exists ::clock_far_sink_limit] } {
+  source $::env(FLOW_COMMON_DIR)/clock_far_sinks.tcl
+  clock_far_sinks $::clock_far_sink_limit $::clock_far_sink_buffer
+}
+
 # scan chains along the tree's leaves, where the level asks for it
 # Chains stitched by location change leaf at almost every hop, and each change
 # between leaves that arrive apart is a hold miss on the scan input.

@@ -77,27 +77,62 @@ proc path_instances {delay limit} {
   return [dict keys $found]
 }
 
-# swapped instance -> its master before
+# The clock tree keeps its cells: a faster clock buffer on a setup path's
+# launch branch moves every register behind it, which no hold check of the
+# swapped paths sees.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# instances on those paths and every other instance on the paths' nets
+proc path_neighbours {delay limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach other [get_pins -quiet -of_objects $net] {
+        set inst [$other instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set found [get_full_name $inst] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# swapped instance -> its master before; cells undone for hold stay undone
 set swapped [dict create]
+set held [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set count 0
   foreach name [path_instances max $setup_margin] {
-    if {[dict exists $swapped $name]} continue
+    if {[dict exists $swapped $name] || [dict exists $held $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-    if {[$inst isDoNotTouch]} continue
+    if {[$inst isDoNotTouch] || [drives_clock $inst]} continue
     set twin [faster_twin [$inst getMaster]]
     if {$twin eq ""} continue
     dict set swapped $name [[$inst getMaster] getName]
     replace_cell $name $twin
     incr count
   }
-  # undo swaps on paths that now come too close to a hold miss
+  # undo swaps on paths that now come too close to a hold miss, and beside
+  # them: a swapped cell changes the load on the nets that it reads, and in
+  # run s11 hold went from +1.1 to -4.9 ps on a path with no swapped cell on it
   set undone 0
-  foreach name [path_instances min $hold_margin] {
+  foreach name [path_neighbours min $hold_margin] {
     if {![dict exists $swapped $name]} continue
     replace_cell $name [dict get $swapped $name]
     dict unset swapped $name
+    dict set held $name 1
     incr undone
   }
   puts "vt_swap.tcl: pass $pass, $count cells to SLVT, $undone undone for hold"

@@ -74,6 +74,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # gate crossed cache bank 1 on a 80 um detour (45 um estimated): hold at SS
 # -98.6 ps, 694 hold misses, and setup -88.7 ps before the Vt swap.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
 
 # detailed route
 # The development route held 2 violations from its sixth iteration to its

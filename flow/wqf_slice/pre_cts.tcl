@@ -3,6 +3,10 @@ detach_macro_clocks {fakeram_256x128 fakeram7_64x256} clk
 
 # read by post_cts.tcl
 set ::balance_gate_buffer BUFx8_ASAP7_75t_L
+# clock sinks over 45 um from their driver get their own buffer
+# (clock_far_sinks.tcl): the leaves are clustered within 30 um
+set ::clock_far_sink_limit 45
+set ::clock_far_sink_buffer BUFx8_ASAP7_75t_L
 # Every input port and SRAM input needs hold delay (the ports' -min budget is 0
 # at the mean clock arrival, and the SRAMs ask 50 ps), well over the default
 # share of new buffers. The platform's delay cells give it in fewer cells.

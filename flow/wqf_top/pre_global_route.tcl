@@ -27,3 +27,23 @@ if {[info commands wqf_detailed_placement] eq ""} {
     return [wqf_detailed_placement {*}$args]
   }
 }
+
+# The repair at global routing also legalizes inside repair_design, at the
+# placer's default reach of 500 sites and 100 rows, out of this wrapper's
+# sight: run t26 stopped there (DPL-0036) on four wire buffers and one clamp
+# buffer that the repair had put over slices. When that legalization fails, the
+# buffers are legalized by the wrapper above and the repair runs once more; a
+# second failure stops the stage.
+if {[info commands wqf_repair_design_helper] eq ""} {
+  rename repair_design_helper wqf_repair_design_helper
+  proc repair_design_helper {} {
+    if {[catch {wqf_repair_design_helper} message]} {
+      if {![string match "*DPL-0036*" $message]} {
+        error $message
+      }
+      puts "pre_global_route.tcl: repair_design stopped on its own legalization ($message); legalizing within 86 um and repairing again"
+      detailed_placement
+      wqf_repair_design_helper
+    }
+  }
+}

@@ -1,0 +1,96 @@
+# Clock sinks far from their driver get a buffer of their own.
+# A small gated group spread by placement gets a shallow tree from the tree
+# builder, which may hang a register far from the rest of its group on an upper
+# net: in run s11, u_ctx/op_entry[0] sat 60 um from the BUFx12f that drove it and
+# six registers beside that buffer, and the 25 fF of wire gave 133 ps of clock
+# slew at TT on the far register and 83 ps on the near ones (limit 60). The
+# leaves are clustered within 30 um, so a sink over $limit um (Manhattan) from
+# its driver is far; far sinks within $limit / 3 um of each other share one
+# buffer, placed at their middle.
+proc clock_far_sinks { limit master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  if { $buffer_master == "NULL" } {
+    error "clock_far_sinks: no master $master"
+  }
+  set reach [expr { $limit * $dbu }]
+  set near [expr { $limit * $dbu / 3.0 }]
+  set inserted 0
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { abs($x - $dx) + abs($y - $dy) > $reach } {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    # far sinks, in groups of neighbours
+    while { [llength $far] > 0 } {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if { abs($x - $fx) + abs($y - $fy) <= $near } {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+      }
+      set n [llength $group]
+      set new_net [odb::dbNet_create $block "clock_far_net_$inserted"]
+      $new_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $buffer_master "clock_far_$inserted"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation [expr { round($sx / double($n)) }] [expr { round($sy / double($n)) }]
+      $buffer setPlacementStatus PLACED
+      puts "clock_far_sinks: [$net getName]: $n sinks from [format %.1f [expr { (abs($fx - $dx) + abs($fy - $dy)) / double($dbu) }]] um behind clock_far_$inserted"
+      incr inserted
+    }
+  }
+  if { $inserted > 0 } {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock_far_sinks: $inserted buffers ahead of far clock sinks"
+  return $inserted
+}
