@@ -7,7 +7,7 @@ recomputed its budgets and reported only faults that they could show. R1 to R9
 are the faults of that review. A second reading of the plan against the
 requirements gave S1 to S6. T1 to T4 are setup failures of the frozen RTL in
 the sign-off runs s7 (slice) and t24 (top), at SS in ``func``, whose fixes move
-latencies at the ports. Each of these faults is fixed in the Specification
+latencies at the ports; T5 is one of the top's placement in run t27. Each of these faults is fixed in the Specification
 and the Interface chapters. Bench runs are named by their ``+test`` argument.
 F1 to F7, in their own section below, are faults of the top floorplan and
 grid of the new outline.
@@ -212,6 +212,19 @@ grid of the new outline.
        fenced WQE at ``wqe_*`` 10 cycles after ``ret_valid``.
      - ``+test=fence``, the reference model's check of the retire-to-fence
        time on every trace (``make model-check``)
+   * - T5
+     - The top's core reset went from its synchroniser beside the hub
+       straight into every synchronous reset of the top. In run t27 its buffer
+       tree crossed the die through four 100 to 190 ps wire buffers into the
+       WQE merge's credit registers, missing setup by 271.1 ps on placement
+       estimates (22 endpoints), and by 113.1 ps at slice 3's retire stage.
+     - serious
+     - The WQE merge, each clamp, each retire stage and the slice reset
+       register take the core reset through a register of their own, with a
+       full cycle to their loads, and leave reset one cycle after the hub.
+       Every slice is clamped and in reset then, and a retire taken in the
+       hub's first cycle reaches its retire stage a cycle later.
+     - ``+test=reset_core``, ``+test=reset_min``, ``+test=power``
 
 The first review also checked and found sound the 11-edge poll-to-request
 path against 13 cycles, the read and write ports of the tag table, per-QP

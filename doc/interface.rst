@@ -613,7 +613,11 @@ Resets
      - slice ``s``, and the top's buffers and credits for it
 
 Both pins are synchronised in their own domain, so assertion is asynchronous
-and release takes effect two cycles of that clock later. A slice follows its
+and release takes effect two cycles of that clock later. The WQE merge, the
+clamps, the retire stages and the slice reset register sit away from the
+synchroniser and take the core reset through a register of their own, one
+``clk`` cycle later in both directions, while every slice is still clamped and
+in reset. A slice follows its
 ``SLICE_RESET`` bit four ``clk`` cycles late, in both directions, through the
 top's slice reset register and the slice's own two reset registers (see Slice
 ports). No port accepts a transfer while the logic behind it is in reset:

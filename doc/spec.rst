@@ -784,9 +784,20 @@ clocks (see Register port).
 Each reset pin enters a ``wqf_reset_sync`` in the domain it resets. Its two
 non-scan flops assert asynchronously and release synchronously, because no
 ASAP7 scan flop has an asynchronous reset, and their output is a synchronous
-reset for the rest of the domain. Each slice gets a separate ``rst_n`` from a
-top register on ``clk``, low while the core reset is active or the
-``SLICE_RESET`` bit of the slice is set. The minimum lengths given in
+reset for the rest of the domain. The units of the hub (request arbiter,
+completion router, retire router, register file) take the core reset from the
+synchroniser. The units away from it take it through one register each
+(``g_rst_clamp[c]`` for each of the twelve clamps, ``g_rst_ret_stage[s]``,
+``rst_wqe_merge_n`` and ``rst_slices_n``), placed among their loads with a full
+cycle to reach them, and leave reset one cycle after the hub. Taken straight
+from the synchroniser, the net crossed the die through four 100 to 190 ps wire
+buffers into the WQE merge's credit registers and missed setup by 271 ps on
+placement estimates (run t27). No transfer reaches these units in the hub's
+first cycle out of reset: every slice is clamped and in reset, and a retire
+taken by the retire router reaches its retire stage a cycle later. Each slice
+gets a separate ``rst_n`` from a top register on ``clk``, low while the core
+reset (through ``rst_slices_n``) is active or the ``SLICE_RESET`` bit of the
+slice is set. The minimum lengths given in
 Interface, Resets cover the paths below with room to spare.
 
 Inside the slice ``rst_n`` enters one register at its pin (``rst_edge_n``),

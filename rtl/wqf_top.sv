@@ -143,8 +143,46 @@ module wqf_top (
     .rst_out_n (core_ready)
   );
 
+  // core reset distribution
+  // The units away from the hub, where the synchroniser sits, take core_rst_n through a register
+  // of their own: each clamp, each retire stage, the WQE merge and the slice reset register. Each
+  // copy is placed among its loads and has a full cycle to reach them. Taken straight from the
+  // synchroniser, the one net ran through four 100 to 190 ps wire buffers across the die into the
+  // WQE merge's credit registers (run t27, -271 ps on placement estimates). These units leave core
+  // reset one cycle after the hub's, while every slice is still clamped and in reset, and a retire
+  // taken in the hub's first cycle reaches its retire stage a cycle later. The keep attribute
+  // stops synthesis from merging the copies, which share their input.
+  logic [11:0]   rst_clamp_n;
+  logic [3:0]    rst_ret_stage_n;
+  logic          rst_slices_n;
+  logic          rst_wqe_merge_n;
+
+  for (genvar c = 0; c < 12; c++) begin : g_rst_clamp
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_clamp_n[c] <= core_rst_n;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_rst_ret_stage
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_ret_stage_n[s] <= core_rst_n;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    rst_slices_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_wqe_merge_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_slices_n) begin
       slice_rst_n <= '0;
     end else begin
       slice_rst_n <= ~slice_reset;
@@ -320,7 +358,7 @@ module wqf_top (
     .GROUP (66)
   ) u_clamp0_wqe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[0]),
     .enable    (clamp[0]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -333,7 +371,7 @@ module wqf_top (
     .GROUP (44)
   ) u_clamp0_req (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[1]),
     .enable    (clamp[0]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -346,7 +384,7 @@ module wqf_top (
     .GROUP (38)
   ) u_clamp0_status (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[2]),
     .enable    (clamp[0]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -359,7 +397,7 @@ module wqf_top (
     .GROUP (66)
   ) u_clamp1_wqe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[3]),
     .enable    (clamp[1]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -372,7 +410,7 @@ module wqf_top (
     .GROUP (44)
   ) u_clamp1_req (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[4]),
     .enable    (clamp[1]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -385,7 +423,7 @@ module wqf_top (
     .GROUP (38)
   ) u_clamp1_status (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[5]),
     .enable    (clamp[1]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -398,7 +436,7 @@ module wqf_top (
     .GROUP (66)
   ) u_clamp2_wqe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[6]),
     .enable    (clamp[2]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -411,7 +449,7 @@ module wqf_top (
     .GROUP (44)
   ) u_clamp2_req (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[7]),
     .enable    (clamp[2]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -424,7 +462,7 @@ module wqf_top (
     .GROUP (38)
   ) u_clamp2_status (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[8]),
     .enable    (clamp[2]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -437,7 +475,7 @@ module wqf_top (
     .GROUP (66)
   ) u_clamp3_wqe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[9]),
     .enable    (clamp[3]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -450,7 +488,7 @@ module wqf_top (
     .GROUP (44)
   ) u_clamp3_req (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[10]),
     .enable    (clamp[3]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -463,7 +501,7 @@ module wqf_top (
     .GROUP (38)
   ) u_clamp3_status (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_clamp_n[11]),
     .enable    (clamp[3]),
     .test_mode (scan_mode),
     .test_off  (scan_slice_off),
@@ -556,7 +594,7 @@ module wqf_top (
     .WQE_CREDITS (2)
   ) u_wqe_merge (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_wqe_merge_n),
     .scan_en         (scan_en),
     .slice_reset     (slice_reset),
     .stale_tags_next (stale_tags_next),
@@ -596,7 +634,7 @@ module wqf_top (
   for (genvar s = 0; s < 4; s++) begin : g_slice
     wqf_ret_stage u_ret_stage (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (rst_ret_stage_n[s]),
       .in_valid  (retire_valid[s]),
       .in_qp     (retire_qp),
       .in_count  (retire_count),

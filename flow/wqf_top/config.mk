@@ -84,6 +84,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # arrival at the top's own registers; sign-off counts them from all registers,
 # the slices' included, whose mean lies later at FF, so the inputs keep more.
 export HOLD_SLACK_MARGIN = 10
+# The slice outputs' nets to their clamps are dont-touch (a buffer there would
+# sit in the always-on domain behind a switched output). Gate cloning cloned a
+# clamp gate and tried to join the copy to such a net, which stopped run t27's
+# tree stage (ODB-0373 on raw_scan_out[4]), so the repairs do not clone gates.
+export SKIP_GATE_CLONING = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
