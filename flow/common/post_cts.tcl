@@ -82,9 +82,12 @@ if { [info exists ::hold_delay_cells] } {
   set_dont_use $::hold_delay_cells
 }
 
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
+# The tree's cells stay dont-touch for the rest of the flow. Released, they
+# were swapped to SLVT by the timing repair at global routing: in run s11 the
+# root clkbuf_0_clk, three of the tree builder's delay buffers and the leaf of
+# the issue entries, which brought those registers' clock 87 ps ahead of the
+# port registers on clk_regs (routed setup -34.5 ps from in_ret_qp without the
+# Vt swap of the tree, and port registers up to 78 ps from the mean).
 
 detailed_placement
 check_placement -verbose
