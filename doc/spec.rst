@@ -787,7 +787,7 @@ ASAP7 scan flop has an asynchronous reset, and their output is a synchronous
 reset for the rest of the domain. The units of the hub (request arbiter,
 completion router, retire router, register file) take the core reset from the
 synchroniser. The units away from it take it through one register each
-(``g_rst_clamp[c]`` for each of the twelve clamps, ``g_rst_ret_stage[s]``,
+(``rst_clamp_n[c]`` for each of the twelve clamps, ``rst_ret_stage_n[s]``,
 ``rst_wqe_merge_n`` and ``rst_slices_n``), placed among their loads with a full
 cycle to reach them, and leave reset one cycle after the hub. Taken straight
 from the synchroniser, the net crossed the die through four 100 to 190 ps wire

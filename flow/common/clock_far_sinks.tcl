@@ -4,9 +4,12 @@
 # net: in run s11, u_ctx/op_entry[0] sat 60 um from the BUFx12f that drove it and
 # six registers beside that buffer, and the 25 fF of wire gave 133 ps of clock
 # slew at TT on the far register and 83 ps on the near ones (limit 60). The
-# leaves are clustered within 30 um, so a sink over $limit um (Manhattan) from
-# its driver is far; far sinks within $limit / 3 um of each other share one
-# buffer, placed at their middle.
+# leaves are clustered within 30 um, so a register over $limit um (Manhattan)
+# from its driver is far; far registers within $limit / 3 um of each other
+# share one buffer, placed at their middle. Clock buffers and gates on a long
+# branch of the tree are left as built: a buffer ahead of them would delay their
+# whole group (the first trial of run s12 buffered 30 sinks, most of them the
+# tree's own buffers on its upper nets).
 proc clock_far_sinks { limit master } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -40,7 +43,8 @@ proc clock_far_sinks { limit master } {
         continue
       }
       set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
+      set master [$inst getMaster]
+      if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
         continue
       }
       lassign [$inst getLocation] x y

@@ -85,10 +85,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # the slices' included, whose mean lies later at FF, so the inputs keep more.
 export HOLD_SLACK_MARGIN = 10
 # The slice outputs' nets to their clamps are dont-touch (a buffer there would
-# sit in the always-on domain behind a switched output). Gate cloning cloned a
-# clamp gate and tried to join the copy to such a net, which stopped run t27's
-# tree stage (ODB-0373 on raw_scan_out[4]), so the repairs do not clone gates.
+# sit in the always-on domain behind a switched output). A repair move that
+# joins a gate's pin to such a net again stops the stage: run t27's tree stage
+# on ODB-0373 at raw_scan_out[4] with gate cloning, and run t28's with gate
+# cloning off, where pin swapping on the clamp's AND gate
+# (u_clamp0_status/g_group[0].g_bit[34].u_and) did the same. The repairs
+# neither clone gates nor swap pins.
 export SKIP_GATE_CLONING = 1
+export SKIP_PIN_SWAP = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
