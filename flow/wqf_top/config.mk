@@ -86,11 +86,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # The slice outputs' nets to their clamps are dont-touch (a buffer there would
 # sit in the always-on domain behind a switched output). A repair move that
-# joins a gate's pin to such a net again stops the stage: run t27's tree stage
-# on ODB-0373 at raw_scan_out[4] with gate cloning, and run t28's with gate
-# cloning off, where pin swapping on the clamp's AND gate
-# (u_clamp0_status/g_group[0].g_bit[34].u_and) did the same. The repairs
-# neither clone gates nor swap pins.
+# joins a gate's pin to such a net stops the stage (ODB-0373): run t27's tree
+# stage at raw_scan_out[4] with gate cloning, and run t28's at the same net,
+# whose only load is the clamp's AND gate u_clamp0_status/g_group[0].g_bit[34].u_and,
+# with gate cloning off, in the first moves of the setup repair. Of the moves
+# left, pin swapping rejoins a gate's inputs; which move it was is not known.
+# The repairs neither clone gates nor swap pins.
 export SKIP_GATE_CLONING = 1
 export SKIP_PIN_SWAP = 1
 export SETUP_SLACK_MARGIN = 0
