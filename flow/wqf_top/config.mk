@@ -76,6 +76,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/flow_checks.tcl
 # clock tree and repair
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder lays buffers along its branches every 60 um. Without, the
+# long branches from the hub to the left band came out as bare wires, and the
+# builder's clock net repair after balancing put up to four BUFx16f on each
+# (wire10320 to wire10323 in run t26): those leaves came 234 ps after the
+# balance target (1,089 ps against 855 at SS), out of reach of the trim, which
+# only delays early branches.
+export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Hold is repaired to 10 ps above zero. At 20 ps, 9,700 endpoints took 14,600
