@@ -27,3 +27,7 @@ set ::hold_repair_args {-max_buffer_percent 80}
 # scan chains in clock-gate order (scan_reorder.tcl)
 source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
 scan_reorder 32 4 $::env(REPORTS_DIR)/scan_reorder.txt
+
+# regional roots of the register tree (clock_regions.tcl)
+source [file join [file dirname [info script]] clock_regions.tcl]
+clock_regions clk 12 BUFx12f_ASAP7_75t_L
