@@ -7,7 +7,8 @@ recomputed its budgets and reported only faults that they could show. R1 to R9
 are the faults of that review. A second reading of the plan against the
 requirements gave S1 to S6. T1 to T4 are setup failures of the frozen RTL in
 the sign-off runs s7 (slice) and t24 (top), at SS in ``func``, whose fixes move
-latencies at the ports; T5 is one of the top's placement in run t27. Each of these faults is fixed in the Specification
+latencies at the ports; T5 is one of the top's placement in run t27, T6 one
+of the slice's tree stage in run s12. Each of these faults is fixed in the Specification
 and the Interface chapters. Bench runs are named by their ``+test`` argument.
 F1 to F7, in their own section below, are faults of the top floorplan and
 grid of the new outline.
@@ -225,6 +226,18 @@ grid of the new outline.
        Every slice is clamped and in reset then, and a retire taken in the
        hub's first cycle reaches its retire stage a cycle later.
      - ``+test=reset_core``, ``+test=reset_min``, ``+test=power``
+   * - T6
+     - The issue stage kept the stepped entry as a 5-bit index and decoded it
+       in the cycle of the step, ahead of the 24-way selection of the entries'
+       retired counts that a new entry takes as its count. In run s12 the
+       path from ``u_issue/step_entry`` to the entries' ``count`` registers
+       missed setup by 34.9 ps after the tree's repair (23 of the 27 failing
+       endpoints), about 120 ps of it in the decode and its buffering.
+     - moderate
+     - The stepped entry is registered as the picker's one-hot grant, which
+       has exactly one bit set whenever a pick is made, so the selection
+       reads a register. Function and latencies are unchanged.
+     - all twelve bench runs; the sign-off's equivalence of netlist and RTL
 
 The first review also checked and found sound the 11-edge poll-to-request
 path against 13 cycles, the read and write ports of the tag table, per-QP

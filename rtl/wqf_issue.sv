@@ -99,7 +99,6 @@ module wqf_issue #(
   logic                  grant_valid;
   logic [6:0]            pick_slot;
   logic [7:0]            picked_qp;
-  logic [ENTRY_BITS-1:0] pick_index;
   logic                  read_valid;
   logic [1:0]            credits;
   logic                  credit_ok;
@@ -118,11 +117,9 @@ module wqf_issue #(
   always_comb begin
     pick_slot = '0;
     picked_qp = '0;
-    pick_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       pick_slot = pick_slot | (entry_slot[e] & {7{grant[e]}});
       picked_qp = picked_qp | (entry_qp[e] & {8{grant[e]}});
-      pick_index = pick_index | (e[ENTRY_BITS-1:0] & {ENTRY_BITS{grant[e]}});
     end
   end
 
@@ -166,7 +163,7 @@ module wqf_issue #(
 
   // head step in the cycle after a pick
   logic                  step_valid;
-  logic [ENTRY_BITS-1:0] step_entry;
+  logic [ENTRIES-1:0]    step_grant;
   logic [6:0]            step_slot;
   logic [7:0]            step_qp;
   logic                  step_free_pick;
@@ -184,7 +181,7 @@ module wqf_issue #(
 
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      step_entry <= pick_index;
+      step_grant <= grant;
       step_slot <= pick_slot;
       step_qp <= picked_qp;
       step_free_pick <= ((grant & entry_free_ok) != '0);
@@ -231,7 +228,11 @@ module wqf_issue #(
   logic [31:0]        link_chunk_select;
 
   assign alloc_select = alloc_valid ? (alloc_new ? entry_free_select : match) : '0;
-  assign step_select = step_valid ? ENTRIES'(select32(5'(step_entry))) : '0;
+  // The stepped entry is kept as the picker's one-hot grant, which has exactly one bit set when
+  // grant_valid is high, so no decode lies between the register and the 24-way selection of the
+  // retired counts that feeds a new entry's count (run s12: that path missed setup by 34.9 ps on
+  // placement estimates, about 120 ps of it in the decode).
+  assign step_select = step_valid ? step_grant : '0;
   assign done_select = (op_valid && op_kind[KIND_ERROR]) ? ENTRIES'(select32(5'(op_entry))) : '0;
   assign owner_select = failing_valid ? ENTRIES'(select32(5'(chunk_owner[fail_chunk]))) : '0;
 
