@@ -115,7 +115,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 # Run t16's overflow fell from 16,788 congested cells at the fifth iteration to
 # 6,630 at the twentieth, so the router gets twice the stock 30 iterations.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Run t28 ended its 60 rounds with an overflow of 2 (one gcell one track over),
+# after 285 congested gcells at round 45, 47 at round 50 and 29 at round 55,
+# all in the left band beside slice 1's WQE pins (y 280 to 310 um), and the
+# stage stopped (GRT-0116) after 50 minutes. The detailed router takes a
+# remainder of that size, so the stage goes on with it and reports it; the
+# detailed route's violation count and sign-off judge the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
 # The slice's router held its last 2 violations from the sixth iteration to the
