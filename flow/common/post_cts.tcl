@@ -82,12 +82,20 @@ if { [info exists ::hold_delay_cells] } {
   set_dont_use $::hold_delay_cells
 }
 
-# The tree's cells stay dont-touch for the rest of the flow. Released, they
-# were swapped to SLVT by the timing repair at global routing: in run s11 the
-# root clkbuf_0_clk, three of the tree builder's delay buffers and the leaf of
-# the issue entries, which brought those registers' clock 87 ps ahead of the
-# port registers on clk_regs (routed setup -34.5 ps from in_ret_qp without the
-# Vt swap of the tree, and port registers up to 78 ps from the mean).
+# The tree's buffers and inverters stay dont-touch for the rest of the flow.
+# Released, they were swapped to SLVT by the timing repair at global routing:
+# in run s11 the root clkbuf_0_clk, three of the tree builder's delay buffers
+# and the leaf of the issue entries, which brought those registers' clock 87 ps
+# ahead of the port registers on clk_regs (routed setup -34.5 ps from in_ret_qp
+# without the Vt swap of the tree, and port registers up to 78 ps from the
+# mean). The clock gates are released: their enable and test inputs are data
+# pins, and with the gates dont-touch the slew repair at global routing stopped
+# on a buffer it could not put ahead of a gate's SE pin (RSZ-3006, run s13).
+foreach inst $clock_cells {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
 
 detailed_placement
 check_placement -verbose
