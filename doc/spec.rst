@@ -151,7 +151,9 @@ in the same cycle), and the thin margin is a known weakness of the present
 RTL: overlapping the read of the next operation with the write of the last
 one, for a different queue pair, would restore a capacity of 0.5. The prefetch figure is that of a slice that
 takes the whole fill bandwidth of the block, 0.75 WQEs a cycle in reads of
-four. After its reset the slice writes all 256 words to zero, one a cycle, and
+four. A queue pair alone in the waiting set, with chunks free and room under
+``CHUNK_CAP``, is granted a chunk every four cycles, and each sweep visit in
+between delays the next grant by two cycles, which meets that figure. After its reset the slice writes all 256 words to zero, one a cycle, and
 then raises ``stat_ready``.
 
 A poll completion with new work makes the first read of that work in its own

@@ -200,7 +200,56 @@
       fail($sformatf("idle QP %0d polled again %0d cycles after an empty poll that set a skip count of two sweeps",
                      idle, last_poll_cycle[idle] - first));
     drain(2000, "latency");
+    chunk_rate(1);
     wait_every_qp(2);
+  endtask
+
+  // A slice takes the whole fill bandwidth of the block, 0.75 WQEs a cycle in reads of four, so a
+  // queue pair alone in the waiting set with chunks free and room under CHUNK_CAP makes its reads at
+  // 3/16 a cycle or faster. Six queue pairs join one slice in turn, each stopping at a fence with
+  // one chunk, so that each later one is measured beside those already resident.
+  task automatic chunk_rate(input int s);
+    int q;
+    int span;
+    int bound;
+    longint second;
+    longint limit;
+    int stopped [$];
+    bound = (chunk_cap - 2) * 16 / 3;
+    for (int k = 0; k < 6; k++) begin
+      q = qp_pick(s);
+      set_kind(q, 4 * chunk_cap - 5, 8'h10, 0);
+      set_kind(q, 4 * chunk_cap - 4, 8'h00, 1);
+      ret_hold_q[q] = 1;
+      qp_start(q, 6, 0, 4 * chunk_cap);
+      produce(q, 4 * chunk_cap);
+      qp_flush();
+      stopped.push_back(q);
+
+      // reads after the first come from chunk grants
+      second = -1;
+      limit = cycle + 256 * sweep_gap + 1000;
+      while (read_count[q] < chunk_cap && cycle < limit) begin
+        @(core_tick);
+        if (read_count[q] >= 2 && second < 0) second = last_read_cycle[q];
+      end
+      if (read_count[q] != chunk_cap) begin
+        fail($sformatf("chunk rate: QP %0d made %0d of %0d reads", q, read_count[q], chunk_cap));
+        break;
+      end
+      span = int'(last_read_cycle[q] - second);
+      $display("CHUNKS QP %0d made reads 2 to %0d in %0d cycles (bound %0d)", q, chunk_cap, span, bound);
+      if (span > bound)
+        fail($sformatf("chunk rate: QP %0d alone in the waiting set made reads 2 to %0d in %0d cycles, above %0d",
+                       q, chunk_cap, span, bound));
+
+      limit = cycle + 2000;
+      while (next_out[q] < 4 * chunk_cap - 4 && cycle < limit) wait_cycles(8);
+      if (next_out[q] != 4 * chunk_cap - 4)
+        fail($sformatf("chunk rate: QP %0d sent %0d WQEs, expected %0d before its fence", q, next_out[q], 4 * chunk_cap - 4));
+    end
+    foreach (stopped[i]) ret_hold_q[stopped[i]] = 0;
+    drain(2000, "latency, chunk rate");
   endtask
 
   // Four queue pairs of a slice's first group of 16 hold its 32 chunks with reads that the host
