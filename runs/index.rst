@@ -346,7 +346,7 @@ named in the records, reduced for the repository with
    * - t26
      - ``wqf_top``
      - as t25, flow of 6b25d22 (chain 35's ports under the right strip)
-     - global route with no overflow after 56 extra rounds; its repair running at landing
+     - global route with no overflow after 56 extra rounds; its repair there stopped on DPL-0036 inside repair_design (five wire buffers the legalizer could not place within its default reach)
      - -55.4 (tree)
      - 
      - -54.5 (tree)
@@ -354,5 +354,38 @@ named in the records, reduced for the repository with
      - not routed
      - as t25
      - 
+   * - t27
+     - ``wqf_top``
+     - 3b929e1 with the views of s11, flow of 6cbced5
+     - placement; tree stage stopped on ODB-0373 (gate cloning at a clamp input)
+     - -271.1 (placement, core reset into the WQE merge's credit registers)
+     - 
+     - 
+     - 
+     - not routed
+     - as t25
+     - 
+   * - t28
+     - ``wqf_top``
+     - 7309c05 (top core reset per far unit, T5) with the views of s11, flow of d1cde97 (twelve regional roots of the register tree, no gate cloning or pin swaps, 60 um buffer spacing on the tree)
+     - global route with an overflow of 2 after 60 rounds, taken on; its repair there running at landing
+     - -95.3 (tree, 7 endpoints, scan inputs of slice 1)
+     - -0.26 (tree)
+     - +10.0 (tree)
+     - 2 (285 gcells at round 45, 29 at round 55)
+     - not routed
+     - as t25
+     - 
+   * - s12
+     - ``wqf_slice``
+     - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
+     - tree; global route stopped on RSZ-3006 in its second slew repair (clock gates dont-touch)
+     - -35.4 (tree, 122 endpoints)
+     - -0.48 (tree)
+     - +12.5 (tree)
+     - 0
+     - not routed
+     - 
+     - 3,900 hold cells after the tree (port inputs 1,592, s11 2,505)
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`.

@@ -79,6 +79,12 @@ Slice hold cells after the tree (``scripts/hold_cells.py`` on ``4_cts.odb``):
      - 4,746
      - 3,900
 
+Run s12 stopped at global routing: with the clock gates dont-touch as well,
+the slew repair of ``post_global_route.tcl`` could not put a buffer ahead of an
+entry gate's SE pin (RSZ-3006, after 80 minutes of the stage). The gates are
+released again after the tree stage since d1cde97; buffers and inverters stay
+dont-touch.
+
 Setup after the tree's repair, on placement estimates: s11 -20.2 ps, s12
 -35.4 ps (122 endpoints, -0.48 ns), both ending in the issue entries' counts
 from ``u_issue/step_entry``. That path runs about 830 ps through the step's
@@ -89,6 +95,28 @@ the 5% derates apply to both full branches (about 40 ps at SS). A probe that
 hung every gate on the register tree one level above its nearest leaf, on s12's
 placement, gave -262.3 ps before repair against -193.3 ps for the tree as
 built, and was not taken further.
+
+Run s13 (RTL 1d2514f, review T6) keeps the stepped entry as the picker's
+one-hot grant, so the decode leaves that path. After the tree's repair setup
+reads +19.5 ps and hold -1.6 ps on placement estimates; at global routing,
+after the repair there and the second slew repair, +18.4 ps and +15.0 ps, at
+55% utilization (54% after the tree). Hold cells by kind, on ``4_cts.odb``
+and ``5_1_grt.odb``: scan input 598 and 713, port input 717 and 740, SRAM
+input 585 and 585, functional 2,336 and 2,514 (4,236 and 4,552 in all). The
+functional share grew against s12 (1,362); its cause is not traced.
+
+The one-hot change moved the sign-off's mutant draw: the slice's bench caught
+25 of 30 of the draw over all modules (at least 26). Survivors 26 and 29,
+which hold the below-cap flag of an entry low or high for the cycle after an
+append, halve the grant rate of a queue pair alone in the waiting set. The
+``latency`` run now measures reads 2 to 8 of six queue pairs that join slice 1
+in turn against 32 cycles, from the context pipeline's 3/16 of a read a cycle
+(28 cycles on the design, 56 with either mutant, seen on mutated copies of the
+RTL outside the repository). ``signoff run --only design,bench,mutants``: 27
+of 30 (90%) and 17 of 20 in control logic. Survivors 11 (bank 1's upper SRAM
+written in every cycle), 25 (``failing_pending`` without its reset) and 27
+(every bank 0 fill loaded into the write buffer) are not seen at the ports or
+change only throughput, and are left.
 
 The top's core reset (t27)
 --------------------------
