@@ -118,10 +118,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Run t28 ended its 60 rounds with an overflow of 2 (one gcell one track over),
 # after 285 congested gcells at round 45, 47 at round 50 and 29 at round 55,
 # all in the left band beside slice 1's WQE pins (y 280 to 310 um), and the
-# stage stopped (GRT-0116) after 50 minutes. The detailed router takes a
-# remainder of that size, so the stage goes on with it and reports it; the
-# detailed route's violation count and sign-off judge the result.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+# stage stopped (GRT-0116) after 50 minutes. Taken on with that remainder, the
+# repair on the global route ran at about 300 nets a minute (53,452 to visit),
+# against about 1,000 on run t26's congestion-free route, since every update
+# routes again the nets through the congested gcells; it was stopped. The
+# router gets 100 rounds instead, as the slice's does.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # detailed route
 # The slice's router held its last 2 violations from the sixth iteration to the
