@@ -387,5 +387,16 @@ named in the records, reduced for the repository with
      - not routed
      - 
      - 3,900 hold cells after the tree (port inputs 1,592, s11 2,505)
+   * - s13
+     - ``wqf_slice``
+     - 1d2514f (stepped entry one-hot, T6), flow of d1cde97 (clock gates released after the tree stage)
+     - routed, GDS, Vt swap, whole recorded sign-off run (SIGNOFF PASS)
+     - +19.5 (tree), +18.4 at global route, -3.5 routed, +9.5 after the swap
+     - -0.005 routed, 0 after the swap
+     - +7.0 routed; +14.7 (SS), +5.0 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 163.6 um square, 55.1% utilization routed
+     - 4,236 hold cells after the tree, 4,552 routed
 
 Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`.

@@ -156,3 +156,69 @@ and after the tree's repair setup -95.3 ps over 7 endpoints (-0.26 ns), hold
 +10.0 ps. The worst setup paths are the scan inputs of slice 1 straight from
 the top's ``scan_in[15]`` and ``scan_in[14]`` (-95.3, -85.4 ps); then
 ``ret_valid`` into the retire router's input registers (-26.2 ps).
+
+Run s13 routed and signed off
+-----------------------------
+
+The detailed route of s13 ended with no violation after its stubborn-tiles
+iterations (19,439 after the first pass, 2,232 after the third), in 73
+minutes on 6 threads. Routed, the Vt swap's own session read setup -3.52 ps
+(TNS -5.08 ps) and hold +7.04 ps at SS, and swapped 50 cells, none of them in
+the tree: setup +9.47 ps, hold unchanged. The first sign-off run (``build/signoff/s13``) passed
+every check and failed only on the three pending rows of the slice (slack,
+clocks, electrical), under which nothing failed any more. With those rows
+removed, the recorded run (``build/signoff/s13r``, ``runs/signoff.csv``)
+reads SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s11 (recorded)
+     - s13 (recorded)
+   * - setup at SS, func
+     - +9.8 ps (with clock buffers swapped)
+     - +9.5 ps
+   * - hold, func (SS, TT, FF)
+     - -4.9, +2.0, +2.9 ps
+     - +14.7, +11.1, +5.0 ps
+   * - hold, shift (SS, TT, FF)
+     - -4.9, -1.6, -7.1 ps
+     - +14.7, +11.1, +5.0 ps
+   * - port registers from the mean arrival, SS
+     - 78.1 ps (471 of 1,264 over 50)
+     - 25.3 ps (0 of 1,266)
+   * - clock pin slew at TT
+     - 132.6 ps (14 pins over 60)
+     - 45.5 ps
+   * - pins over the 320 ps slew limit at SS
+     - 13 (worst 385.5 ps)
+     - 0 (worst 294.3 ps)
+   * - IR drop, VDD and VSS
+     - 0.47%
+     - 0.52% and 0.47%
+   * - utilization, routed
+     - 56.1%
+     - 55.1%
+   * - hold cells, routed
+     - 6,651
+     - 4,552
+   * - power, workload at TT
+     - 38.16 mW
+     - 37.89 mW
+
+The layout and congestion pictures of s13 are ``wqf_slice_route.png`` and
+``wqf_slice_congestion.png`` (``make slice-route-images`` on
+``build/wqf_slice13``). The slice's mutant draw passes with one mutant to
+spare, so a change of the RTL can fail it again; survivors 11, 25 and 27 are
+described above.
+
+Not run on s13: the project's own checks (flat timing with the top, the
+four-state simulations on its final netlist, the routed floorplan check),
+which need a top routed on its views.
+
+Run t29 (the top on s13's views, flow of 976fdb9, 100 rounds of global
+routing) had passed its tree stage at landing: register groups from 669.0 to
+776.3 ps at SS after the trim (target 683.9), setup -0.4 ps after the tree's
+repair and hold -19.7 ps (2 endpoints, ``wqe_ready`` into the WQE merge's
+select copies), on placement estimates. Its global route was running.

@@ -23,14 +23,17 @@ a clean clone of b7c8749 (run m1, `runs/m1_make_signoff.rst`): the slice (run
 s7, RTL 6f678ec) read SIGNOFF OPEN with 23 checks passed, and the top (run
 t24, RTL d423ade) read SIGNOFF FAIL on a missing GDS of its ECO stage (fixed
 at 2df2479), with its other figures equal to run t23's SIGNOFF OPEN. Since
-then the RTL has four changes after the freeze, each for a setup path of
-those runs (3b929e1), the slice's tree and repairs have been reworked (runs
-s8 to s11, `runs/s8_s11_slice_closure.rst`), and the top has a new outline
-with a corner-quarter notch and a new power grid (run t25 to global routing,
-`runs/t25_top_notch.rst`). The slice on the new RTL has been through a whole recorded sign-off run
-(run s11): SIGNOFF OPEN with 25 checks passed and slack, clocks and
-electrical open (its figures are in `runs/signoff.csv`); the top on the new
-outline has not.
+then the RTL has six changes after the freeze, each for a setup path and
+each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
+1d2514f), the slice's tree and repairs have been reworked (runs s8 to s13,
+`runs/s8_s11_slice_closure.rst` and `runs/s12_t28_clock_trees.rst`), and the
+top has a new outline with a corner-quarter notch, a new power grid and a
+register tree grown from regional roots (runs t25 to t28, to global routing
+only, `runs/t25_top_notch.rst` and `runs/s12_t28_clock_trees.rst`).
+The slice on the RTL of 1d2514f has been through a whole recorded sign-off
+run: run s13 reads SIGNOFF PASS for `wqf_slice`, with no pending row (its
+figures are in `runs/signoff.csv`). The top on the new outline has not been
+routed yet, and `wqf_top` is not signed off.
 Figures come from the runs named, whose RTL commits are given in
 `runs/index.rst`; figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -39,13 +42,13 @@ estimates.
 |---|---|---|---|
 | WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, signoff run of s5 |
 | poll completion to host request, far slice | at most 13 cycles | 12 (10 before the slice's reset was registered at its pin) | bench `latency`, `make sim` at 3b929e1 |
-| slice setup WNS at SS, routed | 0 | +9.8 ps after the Vt swap (routed -42.9 ps); TT +220.6 ps, FF +291.1 ps (s7: -50.9 ps) | s11 sign-off |
-| slice hold WNS, routed | 0 | func -4.9 ps at SS (2 endpoints), +2.0 at TT, +2.9 at FF; shift -4.9, -1.6 and -7.1 ps | s11 sign-off |
-| slice setup in `shift` | 0 | +6.43 ns at SS | s11 sign-off |
-| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation (s7: 2 at the SRAM stacks' shared edge); antennas not judged, since the kit has no antenna rules | s11 sign-off |
-| slice static IR drop | within 0.6% (the slice's share) | 0.47% (3.3 mV) | s11 sign-off |
-| slice slew and clock slew | within limits | 13 pins over 320 ps at SS (s7: 108); clock slew 132.6 ps on 14 pins at TT (limit 60); port registers up to 78 ps from the mean at SS (limit 50) | s11 sign-off |
-| slice utilization | 54% | 56.1% routed (s9: 55.2%, s5: 58.0%); 6,651 hold cells routed, 12,901 in s5 | s11 |
+| slice setup WNS at SS, routed | 0 | +9.5 ps after the Vt swap of 50 cells (routed -3.5 ps); TT +246.5 ps, FF +321.1 ps (s11: +9.8 ps only with clock buffers swapped) | s13 sign-off |
+| slice hold WNS, routed | 0 | +14.7 ps at SS, +11.1 ps at TT, +5.0 ps at FF, the same in `shift` (s11: -4.9 ps at SS, -7.1 ps at FF in `shift`) | s13 sign-off |
+| slice setup in `shift` | 0 | +6.49 ns at SS | s13 sign-off |
+| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s13 sign-off |
+| slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% | s13 sign-off |
+| slice slew and clock slew | within limits | no pin over 320 ps (worst 294.3 ps at SS); clock slew 45.5 ps at TT (limit 60); port registers within 25.3 ps of the mean at SS (limit 50) | s13 sign-off |
+| slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
 | top setup WNS in `func` | 0 | SS -106.8 ps (540 endpoints, TNS -38.9 ns), worst `wqe_ready` into the WQE output register (t21: -212.3 ps) | t23 sign-off |
 | top hold WNS in `func` | 0 | SS -41.0 ps (11 endpoints), TT -37.7 ps, FF -35.0 ps (603 endpoints, TNS -4.06 ns), worst the completion router's input register into the request arbiter's scan input; the routed hold repair is not applied | t23 sign-off |
 | top global route | no overflow | 0 overflow on the corner-quarter outline after 56 extra rounds (t25: 55 gcells left at round 35 in the left band); 0 on the old outline | t26; t21, t23 |
@@ -53,7 +56,7 @@ estimates.
 | top static IR drop | within 1.8% | VDD 2.20% at a tag RAM, VDDS 2.99% at slice 1, VSS 2.86% at slice 3 (t21: 3.20% and 2.90%, VDDS not judged) | t23 sign-off |
 | top static IR drop, new grid | within 1.8% | estimate with analyze_power_grid on t23's floorplan and cells: VDD 1.41%, VDDS 1.16%, VSS 1.41%; not routed, not judged by sign-off | analysis p1 (Specification, Power grid and IR drop) |
 | resident queue pairs a slice | 24 to 32 | 24 | |
-| cells per slice | about 25,000 | 44,844 at synthesis (RTL 3b929e1); 60,572 routed in s5 | synthesis of 3b929e1, s5 |
+| cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
 | cells in all | about 113,000 | 209,283 at synthesis (s5, t8); 194,210 logic cells by sign-off's count | t21 sign-off |
 | SRAM macros | 22 | 22 | s5, t13 |
@@ -61,7 +64,7 @@ estimates.
 | channels between slices | at most 12 um | 11.9, 11.9 and 11.5 um | floorplan of t25 |
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
-| mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; slice 26 of 30 and 18 of 20 | signoff mutants at c8aaeb8; slice again in the s5 sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | reset and scan shift pass on the final netlists (slice s5v with top t21 and t23); the power-down simulation, which now sets every state cell of a slice unknown at a rail drop, fails on t24 and s5v on 24 slice `scan_out` bits and passes on the RTL netlists of 3b929e1 | own checks on t21 and t23; h1 |
 | hold across the slice boundary, flat | met | -24.2 ps at SS from slice 1's WQE outputs into the clamps (views: +21.3 ps); setup -271.5 ps into slice 3's `in_ret_qp` (views: -46.9 ps) | own checks on t23 |
 
@@ -71,8 +74,11 @@ review table: the slice registers `rst_n` at its pin and copies it per unit
 (-50.9 ps), its cache write buffer gates take their enable from the input
 registers (-43.0 ps), the WQE output has a two-entry buffer behind
 `wqe_ready` (-106.8 ps), and the retire return has a register stage beside
-each slice (-271.5 ps in the flat run). Latencies that moved are in the
-interface chapter.
+each slice (-271.5 ps in the flat run). 7309c05 gives the top's units away
+from the hub a register of their own for the core reset (-271.1 ps on t27's
+placement), and 1d2514f keeps the issue stage's stepped entry one-hot
+(-34.9 ps after s12's tree). Latencies that moved are in the interface
+chapter.
 
 ## Building and testing
 
@@ -149,24 +155,33 @@ output; nothing in it is committed.
 Every check that cannot pass yet stands in `signoff/pending` with its figure
 and reason. The main ones:
 
-* The slice's last sign-off run (s11, RTL 3b929e1) meets setup at every
-  corner and mode and passes DRC, LVS, routing, IR and 19 other checks, and
-  stays open on hold (-4.9 ps at SS on 2 endpoints in `func`, -7.1 ps at FF
-  in `shift`, left by the Vt swap), on 13 slew pins, and on the clock tree:
-  port registers up to 78 ps from the mean arrival and clock pin slew up to
-  133 ps at TT. Its routed utilization is 56.1%, 0.1 point over the target,
-  after repair on the global route made up for the clock's routed detours.
-* The top's new outline and grid have run to global routing only (runs t25
-  and t26, which reached zero overflow).
-  The top's last sign-off figures are t24's: setup -106.8 ps on
-  `wqe_ready` (fixed in the RTL since), hold -35 to -41 ps with most misses
-  in the WQE merge, 122 router violations, 22 LVS shorts and 15 DRC markers
-  in the left band, drop over 1.8% on all three rails, port registers up to
-  92 ps from the mean arrival and clock slew up to 147 ps at TT.
-* The top's clock tree is not yet built to a latency target that keeps every
-  port register within 50 ps of the mean arrival.
-* The routed hold ECO stage now handles a pin without an access point, but
-  has not run since; the top's hold repair is still off there.
+* The slice passes sign-off (run s13), with 27 of its 30 drawn mutants
+  caught, one more than the bar. In the slice the clock gates hang on the
+  tree builder's gate tree and the free registers on its register tree,
+  which part at the clock root, so the 5% derates act on both whole branches
+  of every path between them. Its hold cells in functional paths rose from
+  1,362 (s12) to 2,336 after the tree, not traced.
+* The top has run on s13's views through its tree stage only (run t29:
+  setup -0.4 ps and hold -19.7 ps on placement estimates, register groups
+  from 669 to 776 ps at SS); its global route was running at landing.
+* The top's new outline and grid have run to global routing only. Run t26
+  (s7's views) ended it with no overflow after 56 rounds, and its repair
+  there stopped on a legalization inside the resizer (DPL-0036). Run t28
+  (s11's views) ended 60 rounds with an overflow of 2 in the left band beside
+  slice 1's WQE pins, and its repair with that remainder visited about 300 nets
+  a minute, so it was stopped; the router now gets 100 rounds. The top's last
+  sign-off figures are t24's: setup -106.8 ps on `wqe_ready` (fixed in the
+  RTL since), hold -35 to -41 ps with most misses in the WQE merge, 122
+  router violations, 22 LVS shorts and 15 DRC markers in the left band, drop
+  over 1.8% on all three rails, port registers up to 92 ps from the mean
+  arrival and clock slew up to 147 ps at TT.
+* The top's register tree now grows from twelve regional roots, and on t28's
+  placement its groups lie within 112 ps of each other at SS after the trim
+  (846 to 1,231 ps with the tree builder's one H-tree). Its worst setup paths
+  after the tree are the scan inputs of slice 1 taken straight from the top's
+  `scan_in` ports (-95.3 ps), which have no register at the top.
+* The routed hold ECO stage handles a pin without an access point, but has
+  not run since; the top's hold repair is still off there.
 * The final netlists of run t24 and slice s5v fail the power-down
   simulation on 24 slice `scan_out` bits, whose chains ended on unreset
   registers; the slice's chains end on reset registers from run s11 on.
