@@ -18,7 +18,8 @@ left band and slice 3's buffer at the left end of the bottom band.
 
 ## Targets and results
 
-Not signed off. The last whole sign-off runs are those of `make signoff` from
+The block is not signed off: `wqf_slice` reads SIGNOFF PASS (run s13), and
+`wqf_top` has not yet been routed on the new outline. The last whole sign-off runs are those of `make signoff` from
 a clean clone of b7c8749 (run m1, `runs/m1_make_signoff.rst`): the slice (run
 s7, RTL 6f678ec) read SIGNOFF OPEN with 23 checks passed, and the top (run
 t24, RTL d423ade) read SIGNOFF FAIL on a missing GDS of its ECO stage (fixed
