@@ -47,7 +47,7 @@ estimates.
 | slice hold WNS, routed | 0 | +14.7 ps at SS, +11.1 ps at TT, +5.0 ps at FF, the same in `shift` (s11: -4.9 ps at SS, -7.1 ps at FF in `shift`) | s13 sign-off |
 | slice setup in `shift` | 0 | +6.49 ns at SS | s13 sign-off |
 | slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s13 sign-off |
-| slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% | s13 sign-off |
+| slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% (3.3 mV), both at (128, 81) um by a cache SRAM; maps below | s13 sign-off |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 294.3 ps at SS); clock slew 45.5 ps at TT (limit 60); port registers within 25.3 ps of the mean at SS (limit 50) | s13 sign-off |
 | slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
 | top setup WNS in `func` | 0 | SS -106.8 ps (540 endpoints, TNS -38.9 ns), worst `wqe_ready` into the WQE output register (t21: -212.3 ps) | t23 sign-off |
@@ -68,6 +68,14 @@ estimates.
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | reset and scan shift pass on the final netlists (slice s5v with top t21 and t23); the power-down simulation, which now sets every state cell of a slice unknown at a rail drop, fails on t24 and s5v on 24 slice `scan_out` bits and passes on the RTL netlists of 3b929e1 | own checks on t21 and t23; h1 |
 | hold across the slice boundary, flat | met | -24.2 ps at SS from slice 1's WQE outputs into the clamps (views: +21.3 ps); setup -271.5 ps into slice 3's `in_ret_qp` (views: -46.9 ps) | own checks on t23 |
+
+<img src="runs/s13_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s13, worst 3.62 mV">
+<img src="runs/s13_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s13, worst 3.27 mV">
+
+Static drop of the slice in sign-off run s13 (VDD left, VSS right), drawn by
+`scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
+voltage files at the workload's power. The top's maps of the corner-quarter outline wait for its
+first sign-off run there.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
