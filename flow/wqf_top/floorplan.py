@@ -557,7 +557,7 @@ def main():
     pins = []
     merge = slices[1]["wqe_pins"]
     pins.append({"ports": ["wqe_*", "ret_*"], "edge": "vertical_edge", "at": 0.0, "inward": 1,
-                 "from": merge[0], "to": merge[1]})
+                 "from": merge[0], "to": merge[1], "order": wqe_port_order(slice_pins)})
     # The request port, clock and reset stand on the hub's top edge left of
     # the completions, so that their wires turn into the hub and none runs in
     # the notch band.
@@ -646,6 +646,38 @@ def main():
     summary(plan)
 
 
+def wqe_port_order(slice_pins):
+    """The order of the top's WQE and retire ports along the left edge: that of
+    slice 1's pins of the same bits, which stands upright (R0) beside them.
+
+    The slice's flow places its pins by its own placement, not in bit order
+    (wqe_data[511] lies below wqe_data[0] in run s13), so ports in bit order
+    would make every bit of the output bus jog along the band between the
+    slice's pin and its port. Run t29's global route held its last congested
+    gcells where those jogs cross slice 1's own bus, and its output paths
+    missed setup by up to 978 ps there. A port without a pin of its own in the
+    slice (the slice number in the QP numbers, the retire credit) goes beside
+    the valid bit of its bus. Returns (port, height in the slice) pairs."""
+    def height(name):
+        if name not in slice_pins:
+            sys.exit(f"floorplan.py: the slice has no pin {name} to order the top's ports by")
+        rect = slice_pins[name][1]
+        return 0.5 * (rect[1] + rect[3])
+    keys = {}
+    for bit in range(512):
+        keys[f"wqe_data[{bit}]"] = height(f"wqe_data[{bit}]")
+    for bit in range(10):
+        keys[f"wqe_qpn[{bit}]"] = height(f"wqe_qp[{bit}]" if bit < 8 else "wqe_valid")
+        keys[f"ret_qpn[{bit}]"] = height(f"ret_qp[{bit}]" if bit < 8 else "ret_valid")
+    for bit in range(3):
+        keys[f"ret_count[{bit}]"] = height(f"ret_count[{bit}]")
+    keys["wqe_valid"] = height("wqe_valid")
+    keys["wqe_ready"] = height("wqe_credit")
+    keys["ret_valid"] = height("ret_valid")
+    keys["ret_credit"] = height("ret_valid")
+    return sorted(keys.items(), key=lambda item: (item[1], item[0]))
+
+
 def place(x, y, orient, slice_h, sides, off_track):
     """A slice's place, with the spans of its host and WQE pins in the top's frame."""
     spans = {}
@@ -700,7 +732,7 @@ def write_footprint(plan, tracks, out):
     lines.append("}")
     lines.append("")
 
-    lines.append("# pins, by port name patterns, in bit order and spread evenly over each span")
+    lines.append("# pins, by port name patterns, in bit order (or the group's given order) and spread evenly over each span")
     lines.append("proc wqf_ports {block patterns} {")
     lines.append("  set found {}")
     lines.append("  foreach bterm [$block getBTerms] {")
@@ -719,6 +751,16 @@ def write_footprint(plan, tracks, out):
         layers = EDGE_LAYERS[group["edge"]]
         lines.append(f"set ports [wqf_ports $block {{{' '.join('{' + port + '}' for port in group['ports'])}}}]")
         lines.append("set ports [lmap port $ports {expr {$port in $placed ? [continue] : $port}}]")
+        if "order" in group:
+            # the ports in a given order, which names every one of them
+            order = " ".join("{" + port + "}" for port, _ in group["order"])
+            lines.append(f"set order {{{order}}}")
+            lines.append("set missing [lmap port $ports {expr {$port in $order ? [continue] : $port}}]")
+            lines.append("set extra [lmap port $order {expr {$port in $ports ? [continue] : $port}}]")
+            lines.append("if {[llength $missing] || [llength $extra]} {")
+            lines.append("  error \"footprint.tcl: the port order leaves out [lrange $missing 0 9] and names [lrange $extra 0 9]\"")
+            lines.append("}")
+            lines.append("set ports $order")
         lines.append("set count [llength $ports]")
         slots = lanes(tracks, layers, group["from"], group["to"])
         lines.append(f"set slots {{{' '.join(f'{l}:{p}' for l, p in slots)}}}")
