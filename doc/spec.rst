@@ -1116,7 +1116,14 @@ output buffer. One WQE bus, not two, then crosses any cut of the band. The
 ports of a group are spread evenly over their span of the die's edge, on the
 lanes of every other track of two layers (M4 and M6 on the left edge, M5 and
 M7 on the bottom edge and on the hub's top edge), so that the registers behind
-them spread along the span as well. The request port, the clock and the reset
+them spread along the span as well. The WQE and retire ports on the left edge
+follow the order of B's pins of the same bits, not the bits' order, since the
+slice's flow places its pins by its own placement: each bit of the output bus
+then runs straight across the band from B's pin to its port. A port without a
+pin of its own in the slice (the slice number in ``wqe_qpn`` and ``ret_qpn``,
+``ret_credit``) stands beside the valid bit of its bus. In bit order, each bit
+ran along the band for up to the whole span between B's pin and its port,
+across B's own bus (run t29). The request port, the clock and the reset
 stand on the hub's top edge left of the completions, where their wires turn
 into the hub and none runs in the notch band.
 
