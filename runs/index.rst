@@ -376,6 +376,28 @@ named in the records, reduced for the repository with
      - not routed
      - as t25
      - 
+   * - t29
+     - ``wqf_top``
+     - 1d2514f with the views of s13, flow of 976fdb9 (100 rounds of global routing)
+     - global route with no overflow after about 57 rounds; its timing repair there stopped as not converging
+     - -0.4 (tree); -978.3 at global route (1,042 endpoints, ``wqe_data``), -784.2 when stopped
+     - -119.2 at global route
+     - -19.7 (tree)
+     - 0 (1,198 gcells at round 10, 17 at 55)
+     - not routed
+     - as t25
+     - 1,727 buffers from the slew repair at global route
+   * - t30
+     - ``wqf_top``
+     - as t29, flow of 9e2e9f5 (WQE ports in slice 1's pin order)
+     - global route with no overflow after 24 rounds; its hold repair there running at landing
+     - -0.73 (tree); -100.9 at global route, -29.2 after its repair (1 endpoint, slice 1's ``scan_in[5]``)
+     - -0.03 after the repair at global route
+     - -24.8 (tree); -158.0 at global route (2,653 endpoints, TNS -123.3 ns)
+     - 0
+     - not routed
+     - as t25
+     - 99 buffers from the slew repair at global route
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -399,4 +421,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`.
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports`.

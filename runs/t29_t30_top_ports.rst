@@ -1,0 +1,179 @@
+Runs t29 and t30: the top's global route on s13's views, and the WQE ports in the slice's pin order
+===================================================================================================
+
+Run t29: global route of the top on s13's views
+-----------------------------------------------
+
+Run t29 is the top on slice run s13's views (RTL 1d2514f for the slice,
+976fdb9 for the top, whose flow equals that of 796e077), from a clean clone
+with ``build/`` linked. Its tree stage ran in the previous session on 6
+threads (register groups 669.0 to 776.3 ps at SS after the trim, target
+683.9; setup -0.4 ps and hold -19.7 ps on placement estimates). The global
+route was started again from its ``4_cts.odb`` on 8 threads:
+
+::
+
+    make top-grt TOP_WORK=build/wqf_top29 TOP_THREADS=8
+
+The router reached no overflow after about 57 of its 100 rounds (39 min 35 s;
+congested gcells 1,198 at round 10, 574 at 15, 275 at 45, 17 at 55). Its
+congestion reports at rounds 50 and 55 are byte for byte those of the first
+attempt on 6 threads, so the rounds repeat. From round 10 on, the congested
+gcells lay in the left band at x 0 to 40 µm and y 270 to 300 µm, beside
+slice 1's WQE pins.
+
+The repair on the global route then stopped inside ``repair_design``'s own
+legalization (DPL-0036 on the wire buffers ``wire14700`` to ``wire14703``),
+which the fallback in ``flow/wqf_top/pre_global_route.tcl`` caught: it
+legalized them at the wider reach (at most 64.0 µm) and ran the repair again.
+This is the fallback's first use in a flow run. The repair of slew and load
+took 97 min (5,837 s) and put 1,727 buffers on 387 nets (416 slew and 70
+load misses). The timing repair then began at a setup slack of -978.3 ps on
+1,042 endpoints (TNS -119.2 ns), all but a few the WQE output ports
+``wqe_data``; after 900 of its moves it stood at -784.2 ps, and the run was
+stopped as not converging.
+
+A probe on the same ``4_cts.odb`` (global route of 5 rounds with congestion
+allowed, then the same timing) read -238.5 ps on 574 endpoints (481
+``wqe_data``, 55 inside the WQE merge, 17 ``scan_out``, 7 ``wqe_qpn``); on
+placement estimates the same paths read -2.2 ps. The worst output path,
+``u_wqe_merge/g_group[0].select`` to ``wqe_data[59]``, shows the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - placed at (µm)
+   * - skid register ``g_skid[0].data[59]``
+     - (10.5, 308.9)
+   * - select buffers ``_6700_``, ``_6701_``, ``_6716_``
+     - (3.9, 247.1), (2.4, 248.9), (2.3, 267.8)
+   * - mux ``_6720_`` (NAND2), ``_6721_`` (OA21)
+     - (2.2, 279.2), (3.4, 249.5)
+   * - port buffer ``output1428``
+     - (3.0, 264.6)
+   * - port ``wqe_data[59]``
+     - (0, 266.9)
+
+The slice's flow places its WQE pins by its own placement, not in bit order
+(in s13, ``wqe_data[511]`` stands at 30.5 µm, ``wqe_data[0]`` at 40.1 µm and
+``wqe_data[256]`` at 51.8 µm from the slice's bottom), while the top put its
+ports in bit order over the same span. Every bit of the output bus therefore
+ran along the band, up to the whole span of 71 µm, between slice 1's pin and
+its port, across slice 1's own bus and the buses coming down from slice 0 and
+up from slices 2 and 3; this is where the router held its last congested
+gcells and where its detours went. The launching clock also moved: on
+placement estimates the select copy is clocked 32 ps after the port budget's
+reference register, on the 5-round global route 79 ps after it (795.1 against
+716.2 ps), since its region's branch crosses the band from the hub.
+
+Run t30: the ports in slice 1's pin order
+-----------------------------------------
+
+Since 9e2e9f5 ``flow/wqf_top/floorplan.py`` puts the top's WQE and retire
+ports along the left edge in the order of slice 1's pins of the same bits
+(slice 1 stands upright beside them), still spread evenly over the span; a
+port with no pin of its own in the slice (the slice number in the QP numbers,
+the retire credit) goes beside the valid bit of its bus. On t30's floorplan
+each port lies within a few µm of its bit's pin on slice 1 (``wqe_data[0]``
+at 291.7 against 295.6 µm, ``wqe_data[511]`` at 288.6 against 286.0 µm).
+
+Run t30 (clone of 9e2e9f5, ``build/wqf_top30`` started from t29's synthesis
+and slice views, so the same s13 views) ran floorplan, placement (7 min) and
+the tree stage (4 min 17 s) on 8 threads:
+
+::
+
+    make top-cts TOP_WORK=build/wqf_top30 TOP_THREADS=8
+    make top-grt TOP_WORK=build/wqf_top30 TOP_THREADS=8
+
+Tree stage: register groups from 625.0 to 747.9 ps at SS after the trim
+(target 664.7 ps, 309 trim stages), setup -0.73 ps and hold -24.8 ps after its
+repairs, on placement estimates; the hold miss is again at the WQE merge's
+select copies from ``wqe_ready``, whose nets are closed to the tree stage's
+hold repair (``flow/wqf_top/post_cts.tcl``).
+
+.. list-table:: global route, t29 against t30
+   :header-rows: 1
+
+   * - figure
+     - t29 (ports in bit order)
+     - t30 (ports in slice 1's pin order)
+   * - rounds to no overflow
+     - about 57 (39 min 35 s)
+     - 24 (4 min 26 s)
+   * - overflow after a 5-round probe
+     - 1,940 (3 horizontal, 9 vertical at most)
+     - 1,435 (1 horizontal, 2 vertical at most)
+   * - wire length of the global route
+     - 1,725,247 µm
+     - 1,448,566 µm
+   * - repair of slew and load
+     - 97 min, 1,727 buffers on 387 nets
+     - 66 s, 99 buffers on 68 nets
+   * - setup before the timing repair
+     - -978.3 ps, 1,042 endpoints (``wqe_data``)
+     - -100.9 ps, 442 endpoints
+   * - setup after the timing repair
+     - stopped at -784.2 ps
+     - -29.2 ps, 1 endpoint (``u_slice1/scan_in[5]``)
+   * - 5-round probe, setup
+     - -238.5 ps, 574 endpoints (481 ``wqe_data``)
+     - -99.1 ps, 79 endpoints (64 in the WQE merge's control, none at ``wqe_data``)
+   * - 5-round probe, ``select`` to ``wqe_data[59]``
+     - -111.7 ps
+     - +108.1 ps
+
+The ports in slice 1's pin order took the output paths off the list of
+misses and let the global route converge in a tenth of the time. The
+remaining misses on the global route are hold misses. The repair there began
+at a hold slack of -158.0 ps on 2,653 endpoints (TNS -123.3 ns), nearly all
+in the left band: the WQE merge's select copies from ``wqe_ready`` and slice
+1's WQE buffer registers from slice 1's outputs. After the tree stage, on
+placement estimates, the same database read -24.8 ps.
+
+The clock trunk to the left band is the cause. A probe on t30's
+``4_cts.odb`` that routes as the stage does (100 rounds, no overflow left)
+and reads the timing at FF gives hold -112.0 ps and TNS -123.8 ns, against
+-31.9 ps and -3.7 ns after a 5-round route and -24.4 ps and -0.03 ns on
+placement estimates. The difference lies in one net: the trunk leaves the
+tree's root buffer ``clkbuf_1_1_1_clk`` at (199.0, 416.9) µm, runs along the
+channel between slices 0 and 1 to ``max_length10292`` at (101.0, 420.4),
+crosses slice 1 on M7 to ``wire10291`` at (101.0, 254.1) in the channel
+between slices 1 and 2, and from there feeds slice 2's clock pin and the two
+regional roots of the left band (``clkbuf_region_2`` at (22.8, 253.8) and,
+through ``delaybuf_10_clk``, ``clkbuf_region_3``). At FF the stage from
+``wire10291`` to ``delaybuf_10_clk`` takes 66.0 ps after 5 rounds and
+149.7 ps after the full route: the router's rounds that cleared the
+overflow over the slices detoured it, and every register behind those two
+regions came about 84 ps later than the tree was balanced for. The congested
+gcells of t30's early rounds lie in rows over slices 2 and 0 (y about 100 to
+190 µm and 500 µm), where only M7 is free.
+
+The repair was still running (hold -97.6 ps, TNS -97.9 ns after 660 moves)
+when the session's work was landed; t30 has no routed database.
+
+Which clock nets the full route lengthens was read from the guides of two
+probes on t30's ``4_cts.odb``, one after 5 rounds with congestion allowed and
+one after the full 100 rounds: of the 1,512 clock nets only ``net10291``, the
+trunk's run over slice 1 from ``max_length10292`` to ``wire10291``, grew by
+more than 6 µm (189.2 to 316.3 µm). The router's congestion reports of t30's
+rounds 5 and 20 list it on all 287 gcells over slice 1 with a vertical
+capacity of 0, so the router finds no vertical track over the slice in that
+column; an M7 strap pair of the top's grid stands at x 99 to 100.5 µm, beside
+it. A third probe moved both buffers to x 107.0 µm, between the strap pairs,
+before routing: the net then grew to 327.7 µm, the hold TNS at FF read
+-152.6 ns and setup -283.3 ps, so the column is not the cause, and why the
+router sees no vertical capacity over the slice, where the slice's abstract
+leaves M7 free, is not yet known. The five nets that the early rounds list
+over the slices are this trunk, two reset copies from the core reset
+synchroniser to the left band (``net9846`` into ``rst_clamp_n[6]``, and
+``net9842``), ``net780`` and one net of slice 2's WQE clamps: each was
+buffered on both sides of a slice and crosses it straight on the placement
+estimate, which then says nothing of the detour the router takes.
+
+Next for the top: a trunk for the left band's roots and slice 2's clock pin
+that stays in the channels and bands, or the tree's balance read on the
+global route; the same for the reset copies that cross the slices; then the
+global route's hold repair, the detailed route, the routed ECO stage and
+sign-off on s13's views.

@@ -29,8 +29,9 @@ each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
 1d2514f), the slice's tree and repairs have been reworked (runs s8 to s13,
 `runs/s8_s11_slice_closure.rst` and `runs/s12_t28_clock_trees.rst`), and the
 top has a new outline with a corner-quarter notch, a new power grid and a
-register tree grown from regional roots (runs t25 to t28, to global routing
-only, `runs/t25_top_notch.rst` and `runs/s12_t28_clock_trees.rst`).
+register tree grown from regional roots (runs t25 to t30, to global routing
+only, `runs/t25_top_notch.rst`, `runs/s12_t28_clock_trees.rst` and
+`runs/t29_t30_top_ports.rst`).
 The slice on the RTL of 1d2514f has been through a whole recorded sign-off
 run: run s13 reads SIGNOFF PASS for `wqf_slice`, with no pending row (its
 figures are in `runs/signoff.csv`). The top on the new outline has not been
@@ -52,7 +53,7 @@ estimates.
 | slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
 | top setup WNS in `func` | 0 | SS -106.8 ps (540 endpoints, TNS -38.9 ns), worst `wqe_ready` into the WQE output register (t21: -212.3 ps) | t23 sign-off |
 | top hold WNS in `func` | 0 | SS -41.0 ps (11 endpoints), TT -37.7 ps, FF -35.0 ps (603 endpoints, TNS -4.06 ns), worst the completion router's input register into the request arbiter's scan input; the routed hold repair is not applied | t23 sign-off |
-| top global route | no overflow | 0 overflow on the corner-quarter outline after 56 extra rounds (t25: 55 gcells left at round 35 in the left band); 0 on the old outline | t26; t21, t23 |
+| top global route | no overflow | 0 overflow on the corner-quarter outline after 24 extra rounds with the WQE ports in slice 1's pin order (t29, ports in bit order: about 57 rounds; t25: 55 gcells left at round 35); 0 on the old outline | t30; t29, t21, t23 |
 | top DRC, LVS | clean | 122 router violations (121 by slice 2's WQE buffer); LVS 22 shorts there (the recorded run also read the VDD port without its pin, lost to the rail join and fixed at f08ba98); DRC 15 markers in 3 judged rules, all there | t23 sign-off |
 | top static IR drop | within 1.8% | VDD 2.20% at a tag RAM, VDDS 2.99% at slice 1, VSS 2.86% at slice 3 (t21: 3.20% and 2.90%, VDDS not judged) | t23 sign-off |
 | top static IR drop, new grid | within 1.8% | estimate with analyze_power_grid on t23's floorplan and cells: VDD 1.41%, VDDS 1.16%, VSS 1.41%; not routed, not judged by sign-off | analysis p1 (Specification, Power grid and IR drop) |
@@ -170,25 +171,28 @@ and reason. The main ones:
   which part at the clock root, so the 5% derates act on both whole branches
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree, not traced.
-* The top has run on s13's views through its tree stage only (run t29:
-  setup -0.4 ps and hold -19.7 ps on placement estimates, register groups
-  from 669 to 776 ps at SS); its global route was running at landing.
-* The top's new outline and grid have run to global routing only. Run t26
-  (s7's views) ended it with no overflow after 56 rounds, and its repair
-  there stopped on a legalization inside the resizer (DPL-0036). Run t28
-  (s11's views) ended 60 rounds with an overflow of 2 in the left band beside
-  slice 1's WQE pins, and its repair with that remainder visited about 300 nets
-  a minute, so it was stopped; the router now gets 100 rounds. The top's last
-  sign-off figures are t24's: setup -106.8 ps on `wqe_ready` (fixed in the
-  RTL since), hold -35 to -41 ps with most misses in the WQE merge, 122
-  router violations, 22 LVS shorts and 15 DRC markers in the left band, drop
-  over 1.8% on all three rails, port registers up to 92 ps from the mean
-  arrival and clock slew up to 147 ps at TT.
-* The top's register tree now grows from twelve regional roots, and on t28's
-  placement its groups lie within 112 ps of each other at SS after the trim
-  (846 to 1,231 ps with the tree builder's one H-tree). Its worst setup paths
-  after the tree are the scan inputs of slice 1 taken straight from the top's
-  `scan_in` ports (-95.3 ps), which have no register at the top.
+* The top on s13's views has run to global routing (runs t29 and t30,
+  `runs/t29_t30_top_ports.rst`), not yet to a routed database. In t29 the
+  WQE ports stood in bit order while slice 1's pins do not, so every output
+  bit jogged along the left band: the router needed about 57 rounds, its
+  repair of slew took 97 minutes, and setup stood at -978 ps on the
+  `wqe_data` outputs when it was stopped. Since 9e2e9f5 the ports follow slice
+  1's pin order; t30 routed globally with no overflow after 24 rounds in
+  4.5 minutes, with setup -29.2 ps (one endpoint, slice 1's `scan_in[5]`,
+  fed straight from a top `scan_in` port) after the repair there. Its hold
+  misses on the global route (-158 ps, TNS -123 ns, in the left band) come
+  from one clock net: the trunk to the left band crosses slice 1, where the
+  global router finds no vertical capacity, so it detours it by 127 um, and
+  every register behind the left band's two regional roots is clocked about
+  84 ps later at FF than the tree was balanced for on placement estimates.
+  The top's last sign-off figures are still t24's: setup -106.8 ps on
+  `wqe_ready` (fixed in the RTL since), hold -35 to -41 ps with most misses in
+  the WQE merge, 122 router violations, 22 LVS shorts and 15 DRC markers in
+  the left band, drop over 1.8% on all three rails, port registers up to
+  92 ps from the mean arrival and clock slew up to 147 ps at TT.
+* The top's register tree grows from twelve regional roots (t28: groups
+  within 112 ps of each other at SS after the trim; t30: 625 to 748 ps,
+  target 665 ps), balanced on placement estimates only.
 * The routed hold ECO stage handles a pin without an access point, but has
   not run since; the top's hold repair is still off there.
 * The final netlists of run t24 and slice s5v fail the power-down
