@@ -58,6 +58,11 @@ LEFT_UNITS = ["wqf_wqe_merge"]
 BOTTOM_UNITS = ["wqf_regs"]
 
 
+# how far into the channel below or above a slice its scan ports may reach, in um;
+# the column's channels are about 11.9 um
+CHANNEL_MOUTH = 10.5
+
+
 def up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
@@ -580,10 +585,21 @@ def main():
             pins.append({"ports": bits, "edge": "horizontal_edge", "at": 0.0, "inward": 1,
                          "from": where["x"] - 10.5, "to": where["x"] - 1.0})
             continue
-        spans = [(where["y"] + 5.0, where["y"] + 25.0), (where["y"] + slice_h - 25.0, where["y"] + slice_h - 5.0)]
+        # The slice's scan pins lie on its bottom edge (top edge in MX), so the
+        # ports stand beside that edge. Where the WQE ports hold that stretch
+        # of the die's edge (slice 1), they stand in the channel's mouth just
+        # outside the slice's edge: run t30 had slice 1's ports at its far end
+        # and its scan_in[5] path ran up the band and back along the channel,
+        # -100.9 ps on the global route.
         if where["orient"] == "MX":
-            spans.reverse()
+            edge = where["y"] + slice_h
+            spans = [(edge - 25.0, edge - 5.0), (edge + 1.0, edge + CHANNEL_MOUTH)]
+        else:
+            edge = where["y"]
+            spans = [(edge + 5.0, edge + 25.0), (edge - CHANNEL_MOUTH, edge - 1.0)]
         free = [span for span in spans if span[1] < merge[0] or span[0] > merge[1]]
+        if not free:
+            sys.exit(f"floorplan.py: no free span beside slice {index}'s scan pins")
         pins.append({"ports": bits, "edge": "vertical_edge", "at": 0.0, "inward": 1,
                      "from": free[0][0], "to": free[0][1]})
     # The top's last clk chain is stitched through the rightmost strip of its
