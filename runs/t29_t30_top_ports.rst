@@ -1,5 +1,5 @@
-Runs t29 and t30: the top's global route on s13's views, and the WQE ports in the slice's pin order
-===================================================================================================
+Runs t29 to t31: the top's global route on s13's views, and the WQE ports in the slice's pin order
+==================================================================================================
 
 Run t29: global route of the top on s13's views
 -----------------------------------------------
@@ -172,8 +172,43 @@ synchroniser to the left band (``net9846`` into ``rst_clamp_n[6]``, and
 buffered on both sides of a slice and crosses it straight on the placement
 estimate, which then says nothing of the detour the router takes.
 
-Next for the top: a trunk for the left band's roots and slice 2's clock pin
+A fourth probe took the top grid's M7 straps over the slice column out of
+t30's database before routing: ``net10291`` took the same way round (316.3
+µm, on M4 along the channels and M5 up the left band), so the straps are not
+the cause either.
+
+Run t31: slice 1's scan ports by its scan pins
+----------------------------------------------
+
+The slice's scan pins lie on its bottom edge (``scan_in[5]`` at 110.2 µm
+from its left edge), which for slice 1 is the channel between slices 1 and
+2. In t30 its scan ports stood at its far end on the left edge (y 394 to
+404 µm), and ``scan_in[5]`` ran down the band and back along the channel:
+-100.9 ps on t30's global route, -57.6 ps on its 5-round probe. Since 6cd7b3f
+a column slice's scan ports stand beside the slice's edge that holds its scan
+pins, and where the WQE ports hold that stretch (slice 1), in the channel's
+mouth just outside the slice (y 245.05 to 254.55 µm). Run t31 (clone of
+6cd7b3f, t30's synthesis and views, 6 threads) ran floorplan, placement and
+its tree stage:
+
+::
+
+    make top-cts TOP_WORK=build/wqf_top31 TOP_THREADS=6
+
+Tree stage: groups from 625.9 to 722.5 ps at SS after the trim (target
+660.6 ps, 139 trim stages against t30's 309), setup -0.96 ps and hold
+-10.96 ps on placement estimates. On a 5-round global route probe
+``u_slice1/scan_in[5]`` reads +175.1 ps (t30: -57.6 ps); the worst setup is
+-100.6 ps into ``u_req_arb/req_credit[0]`` on 57 endpoints (TNS -0.93 ns;
+t30's probe -99.1 ps, 79 endpoints, -3.63 ns), 40 of them in the WQE merge's
+control, and slice 0's ``scan_in[5]`` reads -40.1 ps: slice 0 stands mirrored
+under the die's top edge, 1.2 µm away, so its scan pins face the edge and
+their nets must go round. t31's global route stage was not run, since the
+clock trunk's detour is still in its tree.
+
+Next for the top: a clock trunk for the left band's roots and slice 2's clock pin
 that stays in the channels and bands, or the tree's balance read on the
 global route; the same for the reset copies that cross the slices; then the
 global route's hold repair, the detailed route, the routed ECO stage and
-sign-off on s13's views.
+sign-off on s13's views. Slice 0's scan ports need the same
+reading as slice 1's, against the die's top edge.

@@ -179,7 +179,10 @@ and reason. The main ones:
   `wqe_data` outputs when it was stopped. Since 9e2e9f5 the ports follow slice
   1's pin order; t30 routed globally with no overflow after 24 rounds in
   4.5 minutes, with setup -29.2 ps (one endpoint, slice 1's `scan_in[5]`,
-  fed straight from a top `scan_in` port) after the repair there. Its hold
+  fed straight from a top `scan_in` port at slice 1's far end) after the
+  repair there; since 6cd7b3f those ports stand in the channel's mouth by
+  slice 1's scan pins, and on run t31's 5-round probe that path reads
+  +175.1 ps (t30's probe: -57.6 ps). Its hold
   misses on the global route (-158 ps, TNS -123 ns, in the left band) come
   from one clock net: the trunk to the left band crosses slice 1, where the
   global router finds no vertical capacity, so it detours it by 127 um, and
