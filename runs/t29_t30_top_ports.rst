@@ -175,7 +175,14 @@ estimate, which then says nothing of the detour the router takes.
 A fourth probe took the top grid's M7 straps over the slice column out of
 t30's database before routing: ``net10291`` took the same way round (316.3
 µm, on M4 along the channels and M5 up the left band), so the straps are not
-the cause either.
+the cause either. A fifth probe took the slice's M6 obstruction out of its
+abstract in the session before routing: the trunk went round as before, and
+neither then nor in the full route of t30 does any net run on M6 or M7 over
+slice 1 (no guide over 20 µm long on either layer there), while M7 carries
+long runs in the left band and the right strip. The global router so treats
+the slice's area as closed on every layer, not only on the abstract's M1 to
+M6; the band widths of the specification counted M7 over the column's left
+edge as free. Why is not known yet.
 
 Run t31: slice 1's scan ports by its scan pins
 ----------------------------------------------
