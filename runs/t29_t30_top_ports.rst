@@ -1,5 +1,5 @@
-Runs t29 to t31: the top's global route on s13's views, and the WQE ports in the slice's pin order
-==================================================================================================
+Runs t29 to t32: the top's global route on s13's views, the WQE ports in the slice's pin order, channel feeders
+================================================================================================================
 
 Run t29: global route of the top on s13's views
 -----------------------------------------------
@@ -213,9 +213,63 @@ under the die's top edge, 1.2 µm away, so its scan pins face the edge and
 their nets must go round. t31's global route stage was not run, since the
 clock trunk's detour is still in its tree.
 
-Next for the top: a clock trunk for the left band's roots and slice 2's clock pin
-that stays in the channels and bands, or the tree's balance read on the
-global route; the same for the reset copies that cross the slices; then the
+Run t32: a feeder for each channel of the column
+-------------------------------------------------
+
+Since the global router takes no net over a slice, the tree should not draw
+one across. ``flow/wqf_top/clock_regions.tcl`` now gives each channel of
+the column a buffer at its mouth on the hub's side, on the root's net, which
+takes over the slice clock pins on that channel and the left band's regional
+roots nearest to it (``clock_channel_feeders``, called from
+``flow/wqf_top/pre_cts.tcl``). Run t32 (a clone of 60a4801 with this change,
+t31's synthesis, 8 threads) ran to its tree stage:
+
+::
+
+    make top-cts TOP_WORK=build/wqf_top32 TOP_THREADS=8
+
+The feeders: ``clk_channel_0`` at (197.7, 249.6) µm drives slice 2's clock
+pin and the roots of regions 1, 2 and 3; ``clk_channel_1`` at (197.7, 425.1)
+µm drives the clock pins of slices 1 and 0 and region 11's root. The same
+full-route probe (100 rounds, no overflow left, timing on the route's
+parasitics, no repair) on t31 and t32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t31 (no feeders)
+     - t32 (channel feeders)
+   * - register groups after the trim, SS, placement estimates
+     - 625.9 to 722.5 ps (target 660.6)
+     - 801.5 to 943.7 ps (target 839.7)
+   * - tree stage, setup / hold
+     - -0.96 / -10.96 ps
+     - +0.23 / -45.85 ps (``rst_slices_n`` from the reset synchroniser, a net closed to that repair)
+   * - full route, hold at FF (TNS)
+     - -110.8 ps (-115.9 ns)
+     - -58.3 ps (-2.76 ns)
+   * - full route, setup at SS (TNS)
+     - -112.5 ps (-1.52 ns)
+     - -134.3 ps (-3.21 ns)
+   * - worst setup endpoints on the full route
+     - ``u_req_arb/req_credit[0]``, the core reset copies ``rst_clamp_n[0]`` and ``rst_wqe_merge_n``
+     - the same reset copies (-134.3 ps), slice 3's ``scan_out[28]`` to ``[31]`` (-71 to -87 ps), ``req_credit[0]`` (-71.5 ps)
+
+The feeders take the hold misses of the full route from -115.9 ns to
+-2.76 ns; what is left is the WQE merge's select copies from ``wqe_ready``
+(-58.3 ps) and ``rst_slices_n``. The cost is latency: the slices' clock pins
+now hang behind a feeder and the branch the builder lays along the channel,
+their registers come about 180 ps later, and the trim, which aims a little
+after the slices' registers, delays the whole tree by as much; the groups
+also spread wider (142 ps against 97 ps). The reset copies to the left band
+cross the column the same way as the trunk did, and now bound setup. No
+global route stage with its repairs, and no detailed route, has run on this
+tree.
+
+Next for the top: the feeders with the slices' clock pins left on the root's
+net (to keep the tree's latency), read on the full route; the reset copies
+that cross the slices routed along the channels; then the
 global route's hold repair, the detailed route, the routed ECO stage and
 sign-off on s13's views. Slice 0's scan ports need the same
 reading as slice 1's, against the die's top edge.

@@ -120,3 +120,104 @@ proc clock_regions { clock count master } {
   }
   global_connect
 }
+
+# Channel feeders
+# The global router takes no net over a slice, on any layer (runs t29 to
+# t31), but the tree builder draws its branches straight across them: in run
+# t30 the branch from the channel above slice 1 to the channel below it
+# crossed slice 1, was detoured by 127 um round it on the global route, and
+# clocked the registers of the left band's two lower regions and slice 2
+# about 84 ps later at FF than the tree had been balanced for. Each channel
+# of the column gets a buffer at its mouth on the hub's side, on the root's
+# net, and takes over the slice clock pins on that channel and the regional
+# roots of the left band nearest to it, so that the builder's branch to them
+# runs along the channel.
+proc clock_channel_feeders { clock slices master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set net [[$block findBTerm $clock] getNet]
+  set boxes {}
+  foreach name $slices {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "clock_channel_feeders: no slice $name"
+    }
+    lappend boxes [list $name [$inst getBBox]]
+  }
+  # the column's slices, bottom to top
+  set boxes [lsort -integer -index 1 [lmap entry $boxes { list [lindex $entry 0] [[lindex $entry 1] yMin] [lindex $entry 1] }]]
+  set column_x [[lindex $boxes 0 2] xMin]
+  set right_x [[lindex $boxes 0 2] xMax]
+  # left band regional roots on the root net
+  set regions {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![string match clkbuf_region_* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $x < $column_x } {
+      lappend regions [list $iterm $y]
+    }
+  }
+  set channels {}
+  for { set k 0 } { $k < [llength $boxes] - 1 } { incr k } {
+    set low [lindex $boxes $k 2]
+    set high [lindex $boxes [expr { $k + 1 }] 2]
+    lappend channels [list [$low yMax] [$high yMin] [lindex $boxes $k 0] [lindex $boxes [expr { $k + 1 }] 0]]
+  }
+  set feeders 0
+  foreach channel $channels {
+    lassign $channel y0 y1 below above
+    set mid [expr { ($y0 + $y1) / 2 }]
+    set members {}
+    # slice clock pins on this channel's edges
+    foreach name [list $below $above] {
+      set iterm [[$block findInst $name] findITerm $clock]
+      if { $iterm == "NULL" || [$iterm getNet] != $net } {
+        continue
+      }
+      set pin_y [expr { [[$iterm getBBox] yMin] }]
+      if { abs($pin_y - $mid) < [expr { 3 * $dbu }] + ($y1 - $y0) / 2 } {
+        lappend members $iterm
+      }
+    }
+    # regional roots of the left band whose nearest channel this is
+    foreach region $regions {
+      lassign $region iterm y
+      set nearest ""
+      set best -1
+      foreach other $channels {
+        set other_mid [expr { ([lindex $other 0] + [lindex $other 1]) / 2 }]
+        set d [expr { abs($y - $other_mid) }]
+        if { $best < 0 || $d < $best } {
+          set best $d
+          set nearest $other_mid
+        }
+      }
+      if { $nearest == $mid } {
+        lappend members $iterm
+      }
+    }
+    if { [llength $members] == 0 } {
+      continue
+    }
+    set feeder_net [odb::dbNet_create $block "clk_channel_$feeders"]
+    $feeder_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_channel_$feeders"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feeder_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $feeder_net
+    }
+    $buffer setLocation [expr { $right_x + 1 * $dbu }] [expr { $mid - [$buffer_master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_channel_feeders: clk_channel_%d at (%.1f, %.1f) um drives %s" $feeders \
+            [expr { ($right_x + $dbu) / double($dbu) }] [expr { $mid / double($dbu) }] \
+            [join [lmap iterm $members { expr { "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }] {, }]]
+    incr feeders
+  }
+  global_connect
+}

@@ -31,3 +31,4 @@ scan_reorder 32 4 $::env(REPORTS_DIR)/scan_reorder.txt
 # regional roots of the register tree (clock_regions.tcl)
 source [file join [file dirname [info script]] clock_regions.tcl]
 clock_regions clk 12 BUFx12f_ASAP7_75t_L
+clock_channel_feeders clk {u_slice0 u_slice1 u_slice2} BUFx12f_ASAP7_75t_L
