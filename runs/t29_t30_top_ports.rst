@@ -1,4 +1,4 @@
-Runs t29 to t32: the top's global route on s13's views, the WQE ports in the slice's pin order, channel feeders
+Runs t29 to t33: the top's global route on s13's views, the WQE ports in the slice's pin order, channel feeders
 ================================================================================================================
 
 Run t29: global route of the top on s13's views
@@ -267,9 +267,21 @@ cross the column the same way as the trunk did, and now bound setup. No
 global route stage with its repairs, and no detailed route, has run on this
 tree.
 
-Next for the top: the feeders with the slices' clock pins left on the root's
-net (to keep the tree's latency), read on the full route; the reset copies
-that cross the slices routed along the channels; then the
+Run t33 (a clone of ca2b915 with the slices' clock pins left on the root's
+net, so that the feeders take only the left band's regional roots: regions
+1, 2 and 3 on ``clk_channel_0``, region 11 on ``clk_channel_1``; committed
+after it) ran the same way. Its tree stage reads groups from 618.3 to
+755.4 ps at SS (target 663.1 ps, 321 trim stages), setup +0.05 ps and hold
+-22.0 ps. On the full-route probe it reads hold -32.4 ps at FF with TNS
+-0.17 ns (``rst_slices_n`` and the WQE merge's select copies) and setup
+-93.3 ps with TNS -4.36 ns (slice 3's ``scan_out[31]``, then the WQE merge's
+control at -85 ps), against t31's -115.9 ns of hold TNS and t32's 180 ps of
+extra latency. This is the flow's tree since then; no global route stage
+with its repairs has run on it.
+
+Next for the top: the global route stage with its repairs on t33's tree;
+the reset copies that cross the slices routed along the channels; the WQE
+merge's control and slice 3's scan outputs (-85 to -93 ps before repair); then the
 global route's hold repair, the detailed route, the routed ECO stage and
 sign-off on s13's views. Slice 0's scan ports need the same
 reading as slice 1's, against the die's top edge.

@@ -126,12 +126,14 @@ proc clock_regions { clock count master } {
 # t31), but the tree builder draws its branches straight across them: in run
 # t30 the branch from the channel above slice 1 to the channel below it
 # crossed slice 1, was detoured by 127 um round it on the global route, and
-# clocked the registers of the left band's two lower regions and slice 2
-# about 84 ps later at FF than the tree had been balanced for. Each channel
-# of the column gets a buffer at its mouth on the hub's side, on the root's
-# net, and takes over the slice clock pins on that channel and the regional
-# roots of the left band nearest to it, so that the builder's branch to them
-# runs along the channel.
+# clocked the registers of the left band's two lower regions about 84 ps
+# later at FF than the tree had been balanced for. Each channel of the column
+# gets a buffer at its mouth on the hub's side, on the root's net, which
+# takes over the left band's regional roots nearest to that channel, so that
+# the builder's branch to them runs along the channel. The slices' clock pins
+# stay on the root's net: behind the feeders as well (run t32) they came
+# about 180 ps later, and the trim, which aims after the slices' registers,
+# delayed the whole tree by as much.
 proc clock_channel_feeders { clock slices master } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -172,17 +174,6 @@ proc clock_channel_feeders { clock slices master } {
     lassign $channel y0 y1 below above
     set mid [expr { ($y0 + $y1) / 2 }]
     set members {}
-    # slice clock pins on this channel's edges
-    foreach name [list $below $above] {
-      set iterm [[$block findInst $name] findITerm $clock]
-      if { $iterm == "NULL" || [$iterm getNet] != $net } {
-        continue
-      }
-      set pin_y [expr { [[$iterm getBBox] yMin] }]
-      if { abs($pin_y - $mid) < [expr { 3 * $dbu }] + ($y1 - $y0) / 2 } {
-        lappend members $iterm
-      }
-    }
     # regional roots of the left band whose nearest channel this is
     foreach region $regions {
       lassign $region iterm y

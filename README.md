@@ -189,10 +189,10 @@ and reason. The main ones:
   every register behind the left band's two regional roots is clocked about
   84 ps later at FF than the tree was balanced for on placement estimates.
   Since the channel feeders of the clock tree (a buffer at each channel's
-  mouth for the slice clock pins and left-band roots on that channel), the
-  same full-route probe reads hold TNS -2.76 ns against -115.9 ns (run t32
-  against t31), at the cost of about 180 ps more latency in the whole tree
-  and setup TNS -3.21 ns against -1.52 ns before any repair.
+  mouth for the left-band roots nearest that channel), the same full-route
+  probe reads hold TNS -0.17 ns against -115.9 ns (run t33 against t31),
+  with the tree's latency kept, and setup TNS -4.36 ns against -1.52 ns
+  before any repair (worst -93.3 ps, slice 3's `scan_out[31]`).
   The top's last sign-off figures are still t24's: setup -106.8 ps on
   `wqe_ready` (fixed in the RTL since), hold -35 to -41 ps with most misses in
   the WQE merge, 122 router violations, 22 LVS shorts and 15 DRC markers in
@@ -200,8 +200,8 @@ and reason. The main ones:
   92 ps from the mean arrival and clock slew up to 147 ps at TT.
 * The top's register tree grows from twelve regional roots and two channel
   feeders (t28: groups within 112 ps of each other at SS after the trim; t30:
-  625 to 748 ps, target 665 ps; t32 with feeders: 802 to 944 ps, target
-  840 ps), balanced on placement estimates only.
+  625 to 748 ps, target 665 ps; t33 with feeders: 618 to 755 ps, target
+  663 ps), balanced on placement estimates only.
 * The routed hold ECO stage handles a pin without an access point, but has
   not run since; the top's hold repair is still off there.
 * The final netlists of run t24 and slice s5v fail the power-down
