@@ -390,10 +390,10 @@ named in the records, reduced for the repository with
    * - t30
      - ``wqf_top``
      - as t29, flow of 9e2e9f5 (WQE ports in slice 1's pin order)
-     - global route with no overflow after 24 rounds; its hold repair there running at landing
+     - global route with no overflow after 24 rounds and its repairs (2 h 12 min); not routed
      - -0.73 (tree); -100.9 at global route, -29.2 after its repair (1 endpoint, slice 1's ``scan_in[5]``)
-     - -0.03 after the repair at global route
-     - -24.8 (tree); -158.0 at global route (2,653 endpoints, TNS -123.3 ns)
+     - -0.13 after the repair at global route
+     - -24.8 (tree); -158.0 at global route before its repair (2,653 endpoints, TNS -123.3 ns), -84.4 after it (TNS -1.14 ns)
      - 0
      - not routed
      - as t25

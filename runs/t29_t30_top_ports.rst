@@ -150,8 +150,10 @@ regions came about 84 ps later than the tree was balanced for. The congested
 gcells of t30's early rounds lie in rows over slices 2 and 0 (y about 100 to
 190 µm and 500 µm), where only M7 is free.
 
-The repair was still running (hold -97.6 ps, TNS -97.9 ns after 660 moves)
-when the session's work was landed; t30 has no routed database.
+The stage ended after 2 h 12 min (the hold repair alone 7,329 s): setup
+-29.2 ps (TNS -0.13 ns), hold -84.4 ps (TNS -1.14 ns), by the stage's own
+figures, with 8 hold buffers reported inserted at its end. t30 has no
+detailed route.
 
 Which clock nets the full route lengthens was read from the guides of two
 probes on t30's ``4_cts.odb``, one after 5 rounds with congestion allowed and

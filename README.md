@@ -183,7 +183,8 @@ and reason. The main ones:
   repair there; since 6cd7b3f those ports stand in the channel's mouth by
   slice 1's scan pins, and on run t31's 5-round probe that path reads
   +175.1 ps (t30's probe: -57.6 ps). Its hold
-  misses on the global route (-158 ps, TNS -123 ns, in the left band) come
+  misses on the global route (-158 ps, TNS -123 ns, in the left band; -84.4
+  ps and TNS -1.14 ns after the stage's 2-hour hold repair) come
   from one clock net: the trunk to the left band crosses slice 1, where the
   global router finds no vertical capacity, so it detours it by 127 um, and
   every register behind the left band's two regional roots is clocked about
