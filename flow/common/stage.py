@@ -81,18 +81,26 @@ def stage_variables():
     return found
 
 
-def digest_of(previous, variables, values, tracked, before, work):
-    """Paths count relative to the checkout and the build folder, so that a fresh clone matches."""
+def digest_of(previous, variables, values, tracked, before, work, unresolved_work):
+    """Paths count relative to the checkout and the build folder, so that a fresh clone, or a
+    copy of the build folder under another name, matches."""
     root = Path.cwd().resolve()
     digest = hashlib.sha256(previous.encode())
     words = []
+
+    def neutral(text):
+        # the build folder both as given (make's abspath keeps links) and resolved
+        for path, word in ((unresolved_work, "<work>"), (work, "<work>"), (root, "<root>")):
+            text = text.replace(str(path), word)
+        return text
+
     for name in sorted(variables):
         value = values.get(name, "")
-        relative = value.replace(str(work), "<work>").replace(str(root), "<root>")
+        relative = neutral(value)
         digest.update(f"{name}={relative}\n".encode())
         words += value.split()
     words += before.split()
-    digest.update(before.replace(str(work), "<work>").replace(str(root), "<root>").encode())
+    digest.update(neutral(before).encode())
     for word in words:
         path = Path(word)
         if path.is_file() and work not in path.resolve().parents:
@@ -135,7 +143,8 @@ def main():
     previous = ""
     for stage, (yaml_stage, steps, database) in STAGES.items():
         variables = (per_stage[yaml_stage] | set(OWN_VARIABLES)) - set(options.generated) - {"NUM_CORES"}
-        digest = digest_of(previous, variables, values, sorted(tracked[stage]), before.get(stage, ""), work)
+        digest = digest_of(previous, variables, values, sorted(tracked[stage]), before.get(stage, ""), work,
+                           Path(options.work).absolute())
         stamp = stamps / f"{stage}.sha256"
         output = results / database
         if (stage not in options.force and stamp.exists() and stamp.read_text().strip() == digest
