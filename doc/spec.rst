@@ -1285,9 +1285,13 @@ the bus runs over them on M5 and M7. Beside B stand the merge's own logic
 synthesis, which at 50% over B's height need 12.5 µm. The two-entry output
 buffer adds about 190 µm² before scan insertion (in a synthesis of the RTL that
 has it), and the retire stage beside each slice 4.3 µm², which keeps them under
-15 µm. M7 over the column's left edge gives 11 tracks a µm more. The global router of runs t29 to t31 routed nothing
-over the slices, on M7 either, so the band's wires have only the band's own
-tracks, which the 33.07 µm planned still hold (21.71 µm needed). In run t23 the
+15 µm. M7 over the column's left edge would give 11 tracks a µm more, but the
+global router closes it. Where a block's obstructions reach the layer just
+below the highest routing layer, the router blocks the highest layer over
+them as well, and the slice's abstract obstructs M6 over its whole area, so
+M7 has no capacity over any slice (runs t29 to t34). The band's wires
+therefore have only the band's own tracks, which the 33.07 µm planned still
+hold (21.71 µm needed). In run t23 the
 band was 46.4 µm wide, sized for three buses, and its cells still piled up in
 its right 10 µm by C's pins at up to 92% (in 5 × 20 µm bins of the placed
 database), which is where the router left its violations. The band's width is

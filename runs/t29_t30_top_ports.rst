@@ -186,6 +186,11 @@ the slice's area as closed on every layer, not only on the abstract's M1 to
 M6; the band widths of the specification counted M7 over the column's left
 edge as free. Why is not known yet.
 
+The fifth probe's edit did not take effect: it destroyed the obstruction
+boxes through the database's master, which left all 12 of them in place, and
+the masters come from the database, not from the LEF file. The cause was
+found later and is given in :doc:`t34_top_route`.
+
 Run t31: slice 1's scan ports by its scan pins
 ----------------------------------------------
 
