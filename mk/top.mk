@@ -38,7 +38,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --generated DIE_AREA --generated CORE_AREA
 
 .PHONY: top-platform top-slice-views top-flow top-synth top-floorplan top-bumps top-place top-cts top-grt top-route \
-  top-final top-eco top-balance top-signoff top-early top-image top-route-image top-route-images top-clean
+  top-final top-eco top-eco-setup top-balance top-signoff top-early top-image top-route-image top-route-images top-clean
 
 top-platform:
 	bash flow/common/platform.sh $(TOP_WORK)/platform/asap7
@@ -115,7 +115,9 @@ TOP_HOLD_ECO_MARGIN ?= 10
 # (runs/e1_routed_eco.rst). Its trial on t23 then stopped at the router's start
 # on a pin without an access point (DRT-1231), which the stage does not yet
 # handle. With it off the stage adds the grid's joins and pins and leaves
-# cells and wires as routed.
+# cells and wires as routed. On run t34 the retry on DRT-1231 took the stage
+# past that pin, but its eight router passes over 217 new or moved cells ended
+# at 997 violations, most by the new cells in the hub and the left band.
 TOP_HOLD_ECO_REPAIR ?= 0
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
@@ -131,6 +133,17 @@ top-eco:
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
+	$(MAKE) --no-print-directory top-eco-setup
+
+# Setup on the routed database after the hold repair, by Vt swap alone, which
+# moves no pin or wire (vt_swap.tcl, as the slice's ECO stage). On run t34's
+# routed database the misses that remain are long wires and clock-gate enables
+# that the repair on global-route estimates left a few tens of ps short.
+top-eco-setup:
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco-setup: no repaired top in $(TOP_ECO_RESULTS): run top-eco"; exit 1; }
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 
