@@ -431,6 +431,28 @@ named in the records, reduced for the repository with
      - not routed
      - as t25
      - register groups 618.3 to 755.4 ps at SS
+   * - t34
+     - ``wqf_top``
+     - as t29, flow of 2828a46 (t33's tree), ECO stage of 7a16b45 (Vt swap after the hold step, hold repair off)
+     - routed, GDS, whole sign-off run (SIGNOFF FAIL on stale pending rows and records, see its record)
+     - +0.65 at global route; -55.7 routed (flow's reference), -36.2 after 78 cells swapped; sign-off: met in ``func``, -2.1 in ``func_off`` at SS
+     - -0.23 routed (flow's reference); sign-off -0.002 in ``func_off``
+     - +10.0 at global route; sign-off -41.1 (SS, 11 endpoints), -30.1 (FF, 18)
+     - 0 after 23 rounds
+     - 0 router violations; LVS passes; DRC passes (492 of 2,460 windows)
+     - as t25
+     - static IR VDD 1.32%, VDDS 0.86%, VSS 1.70%; routed hold repair trial: 217 cells, 997 router violations
+   * - t35
+     - ``wqf_top``
+     - as t29, flow of 6cc5f7b (ports moved off the grid's straps, 92 ports)
+     - global route (4 threads); its detailed route (12 threads) was killed for want of memory in its third pass, beside t34's sign-off run
+     - +0.77 at global route
+     - 
+     - +10.0 at global route
+     - 0
+     - 7,433 after the second pass; not routed
+     - as t25
+     - 
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -454,4 +476,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35).

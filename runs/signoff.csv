@@ -17,20 +17,20 @@ wqf_slice,synth_cells,44735
 wqf_slice,timed_endpoints,32578
 wqf_slice,wire_length_um,466467
 wqf_top,bench_host_read_latency_cycles,256
-wqf_top,bench_poll_to_request_cycles,10
-wqf_top,bench_power_from_ns,71659.5
-wqf_top,bench_power_to_ns,71915.5
+wqf_top,bench_poll_to_request_cycles,12
+wqf_top,bench_power_from_ns,71671.5
+wqf_top,bench_power_to_ns,71927.5
 wqf_top,bench_wqe_per_kcycle,1000
-wqf_top,cell_area_um2,8576.98
-wqf_top,core_area_um2,238870
-wqf_top,die_area_um2,241026
+wqf_top,cell_area_um2,8365.04
+wqf_top,core_area_um2,239916
+wqf_top,die_area_um2,242076
 wqf_top,excepted_endpoints,1696
 wqf_top,exceptions,13
-wqf_top,hold_slack_ns,-0.040966
+wqf_top,hold_slack_ns,-0.041121
 wqf_top,max_delays_ns,11
 wqf_top,period_ns,1
-wqf_top,power_mw,216.129
-wqf_top,setup_slack_ns,-0.106824
-wqf_top,synth_cells,32101
-wqf_top,timed_endpoints,62032
-wqf_top,wire_length_um,1.47251e+06
+wqf_top,power_mw,207.276
+wqf_top,setup_slack_ns,-0.00211
+wqf_top,synth_cells,32950
+wqf_top,timed_endpoints,66610
+wqf_top,wire_length_um,1.35572e+06

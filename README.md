@@ -9,33 +9,33 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_place.png" width="220" alt="placed top level of run t26: the L-shaped die with a corner-quarter notch and four slices">
+<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t34: the L-shaped die with a corner-quarter notch and four slices">
 
-The placed top level of run t26 on the corner-quarter outline: three slices
+The routed top level of run t34 on the corner-quarter outline: three slices
 in the left column, the fourth at the bottom right, the host-side hub under
-the notch, the WQE merge buffers fixed beside each slice's WQE pins in the
-left band and slice 3's buffer at the left end of the bottom band.
+the notch, the WQE merge buffers beside each slice's WQE pins in the left
+band and slice 3's buffer at the left end of the bottom band.
 
 ## Targets and results
 
-The block is not signed off: `wqf_slice` reads SIGNOFF PASS (run s13), and
-`wqf_top` has not yet been routed on the new outline. The last whole sign-off runs are those of `make signoff` from
-a clean clone of b7c8749 (run m1, `runs/m1_make_signoff.rst`): the slice (run
-s7, RTL 6f678ec) read SIGNOFF OPEN with 23 checks passed, and the top (run
-t24, RTL d423ade) read SIGNOFF FAIL on a missing GDS of its ECO stage (fixed
-at 2df2479), with its other figures equal to run t23's SIGNOFF OPEN. Since
-then the RTL has six changes after the freeze, each for a setup path and
-each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
-1d2514f), the slice's tree and repairs have been reworked (runs s8 to s13,
-`runs/s8_s11_slice_closure.rst` and `runs/s12_t28_clock_trees.rst`), and the
-top has a new outline with a corner-quarter notch, a new power grid and a
-register tree grown from regional roots (runs t25 to t30, to global routing
-only, `runs/t25_top_notch.rst`, `runs/s12_t28_clock_trees.rst` and
-`runs/t29_t30_top_ports.rst`).
-The slice on the RTL of 1d2514f has been through a whole recorded sign-off
-run: run s13 reads SIGNOFF PASS for `wqf_slice`, with no pending row (its
-figures are in `runs/signoff.csv`). The top on the new outline has not been
-routed yet, and `wqf_top` is not signed off.
+The block is not signed off. `wqf_slice` reads SIGNOFF PASS (run s13, RTL
+1d2514f). `wqf_top` has been routed on the corner-quarter outline with s13's
+views (run t34, flow of 2828a46 with the ECO stage of 7a16b45) and taken
+through a whole `signoff run`: routing, LVS, DRC (on the 492 of 2,460
+windows that the deck samples), static IR and the levels check pass, while
+hold (-41.1 ps at SS on 11 endpoints), a setup miss of 2.1 ps in `func_off`,
+port-register skew, clock slew and slew on long nets stay open in
+`signoff/pending` (`runs/t34_top_route.rst`). That run read SIGNOFF FAIL
+because rows of `signoff/pending` under which it found nothing still stood
+and `runs/signoff.csv` still held t23's figures; both were brought to t34
+after it, and the run was not repeated. The last
+whole `make signoff` is still run m1 on b7c8749 (`runs/m1_make_signoff.rst`).
+Since then the RTL has six changes after the freeze, each for a setup path
+and each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
+1d2514f), the slice's tree and repairs have been reworked (runs s8 to s13),
+and the top has a new outline, a new power grid, WQE ports in slice 1's pin
+order and a register tree grown from regional roots with channel feeders
+(runs t25 to t34).
 Figures come from the runs named, whose RTL commits are given in
 `runs/index.rst`; figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -51,12 +51,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% (3.3 mV), both at (128, 81) um by a cache SRAM; maps below | s13 sign-off |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 294.3 ps at SS); clock slew 45.5 ps at TT (limit 60); port registers within 25.3 ps of the mean at SS (limit 50) | s13 sign-off |
 | slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
-| top setup WNS in `func` | 0 | SS -106.8 ps (540 endpoints, TNS -38.9 ns), worst `wqe_ready` into the WQE output register (t21: -212.3 ps) | t23 sign-off |
-| top hold WNS in `func` | 0 | SS -41.0 ps (11 endpoints), TT -37.7 ps, FF -35.0 ps (603 endpoints, TNS -4.06 ns), worst the completion router's input register into the request arbiter's scan input; the routed hold repair is not applied | t23 sign-off |
-| top global route | no overflow | 0 overflow on the corner-quarter outline after 24 extra rounds with the WQE ports in slice 1's pin order (t29, ports in bit order: about 57 rounds; t25: 55 gcells left at round 35); 0 on the old outline | t30; t29, t21, t23 |
-| top DRC, LVS | clean | 122 router violations (121 by slice 2's WQE buffer); LVS 22 shorts there (the recorded run also read the VDD port without its pin, lost to the rail join and fixed at f08ba98); DRC 15 markers in 3 judged rules, all there | t23 sign-off |
-| top static IR drop | within 1.8% | VDD 2.20% at a tag RAM, VDDS 2.99% at slice 1, VSS 2.86% at slice 3 (t21: 3.20% and 2.90%, VDDS not judged) | t23 sign-off |
-| top static IR drop, new grid | within 1.8% | estimate with analyze_power_grid on t23's floorplan and cells: VDD 1.41%, VDDS 1.16%, VSS 1.41%; not routed, not judged by sign-off | analysis p1 (Specification, Power grid and IR drop) |
+| top setup WNS in `func` | 0 | met at SS, TT and FF in `func`, `shift` and `shift_off`; `func_off` -2.1 ps at SS (1 endpoint, `wqe_ready` into the WQE merge's valid register), after 78 cells swapped to SLVT on the routed database (t23: -106.8 ps) | t34 sign-off |
+| top hold WNS in `func` | 0 | SS -41.1 ps (11 endpoints, -0.22 ns in all), TT -36.5 ps, FF -30.1 ps (18), worst `hreq_ready` into the request arbiter's grant register, clocked about 56 ps after the ports' reference; the routed hold repair is not applied (its t34 trial left 997 router violations) | t34 sign-off |
+| top global route | no overflow | 0 overflow after 23 extra rounds (4 min 37 s); t29 (ports in bit order) about 57 rounds | t34; t29 |
+| top DRC, LVS | clean | 0 router violations after 15 passes (72 min on 12 threads); LVS passes; DRC passes, no marker in a judged rule on 492 of 2,460 windows (296,797 markers in 19 rules that stock blocks break too) | t34 sign-off |
+| top static IR drop | within 1.8% | VDD 1.32% (9.3 mV, at (199, 270) um by slice 1's right edge), VDDS 0.86% (6.0 mV), VSS 1.70% (11.9 mV, at (376, 275) um by the notch corner); maps below (t23: 2.20%, 2.99%, 2.86%) | t34 sign-off |
+| top slew and clock slew | within limits | 28 pins over 320 ps at SS (2 at TT and FF), worst 387 ps on slice 0's scan output path along the die's top edge; clock slew at TT 144.4 ps on 10 pins (limit 60), worst `slice_rst_n[1]`; port registers within 82.6 ps of the mean arrival at SS (14 of 1,713 over 50 ps; t23: 548 of 1,193) | t34 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -67,16 +67,23 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | reset and scan shift pass on the final netlists (slice s5v with top t21 and t23); the power-down simulation, which now sets every state cell of a slice unknown at a rail drop, fails on t24 and s5v on 24 slice `scan_out` bits and passes on the RTL netlists of 3b929e1 | own checks on t21 and t23; h1 |
-| hold across the slice boundary, flat | met | -24.2 ps at SS from slice 1's WQE outputs into the clamps (views: +21.3 ps); setup -271.5 ps into slice 3's `in_ret_qp` (views: -46.9 ps) | own checks on t23 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t34 and s13: reset (26 control outputs known) and scan shift (37 chains, 37,975 flops) pass; the power-down simulation keeps every top flop and output known and WQEs leave every slice after each power-up, but fails on 8 slice `scan_out` bits (chains 2 and 3 of each slice end on an issue-entry register whose synchronous reset acts only when its gated clock runs; t24 with s5v: 24 bits) | t34 with s13 |
+| timing across the slice boundary, flat | met, views within a few ps | hold met (worst +16.9 ps flat at slice 2's inputs); setup into slice 0's inputs -113.4 ps flat at SS where the views read +35.5 ps, and about 150 ps apart at every slice's inputs (t23: -271.5 ps into slice 3's `in_ret_qp`, views -46.9 ps) | own flat check on t34 with s13 |
 
 <img src="runs/s13_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s13, worst 3.62 mV">
 <img src="runs/s13_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s13, worst 3.27 mV">
 
 Static drop of the slice in sign-off run s13 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
-voltage files at the workload's power. The top's maps of the corner-quarter outline wait for its
-first sign-off run there.
+voltage files at the workload's power.
+
+<img src="runs/t34_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t34, worst 9.25 mV">
+<img src="runs/t34_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t34, worst 6.02 mV">
+<img src="runs/t34_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t34, worst 11.9 mV">
+
+Static drop of the top in sign-off run t34 (VDD, VDDS, VSS), drawn by the
+same script from that run's voltage files, with the slices, the bumps and
+the worst point marked.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
@@ -118,7 +125,7 @@ top's sign-off run. It ran end to end once, on a clean clone of b7c8749 in
 GDS (see above). The slice's stages have run to GDS, through
 `slice-eco` and through `slice-signoff` (runs s5 and s5v); the top's stages
 have run to GDS with the slice's GDS merged, through `top-eco` and through
-`signoff run` (run t23). `make handoff` writes the hand-off views of a
+`signoff run` (runs t23 and t34). `make handoff` writes the hand-off views of a
 run's databases into one folder with a manifest and reads each back in a
 fresh session (`runs/h1_handoff_and_power_x.rst`, on t24 and s5v), and
 `make ir-maps` draws each rail's drop from a sign-off run's voltage files.
@@ -126,17 +133,12 @@ fresh session (`runs/h1_handoff_and_power_x.rst`, on t24 and s5v), and
 paths that miss setup go to their SLVT twins, which have the same outline and
 pins, so no wire changes. The slice's sign-off and the top's views read the
 slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
-routed top: it adds the switched rail's joins and pins where the database
-predates them (`flow/wqf_top/eco_grid.tcl`), and can repair hold with delay
-cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`). That repair
-is off. The router's pass over its result had begun at 696,024 violations on
-run t23; probes on the slice traced this to the extraction in the stage's own
-session, which drops the router's patches (`runs/e1_routed_eco.rst`), and
-the stage now reads the base variant's SPEF instead. Its trial on t23 then
-stopped at the router's start on a pin without an access point (DRT-1231),
-which the stage now handles by clearing the wires around the pin that the
-router names and routing again; that has not run yet. The top's sign-off
-reads the top after that stage.
+routed top, which adds the switched rail's joins and pins where the database
+predates them (`flow/wqf_top/eco_grid.tcl`) and can repair hold with delay
+cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`), and then
+the same Vt swap as the slice's (`make top-eco-setup`). The hold repair is
+off: on run t34 its router passes ended at 997 violations. The top's
+sign-off reads the top after that stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, ImageMagick (`magick`, for the IR maps), Rumur (Debian
@@ -171,46 +173,37 @@ and reason. The main ones:
   which part at the clock root, so the 5% derates act on both whole branches
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree, not traced.
-* The top on s13's views has run to global routing (runs t29 and t30,
-  `runs/t29_t30_top_ports.rst`), not yet to a routed database. In t29 the
-  WQE ports stood in bit order while slice 1's pins do not, so every output
-  bit jogged along the left band: the router needed about 57 rounds, its
-  repair of slew took 97 minutes, and setup stood at -978 ps on the
-  `wqe_data` outputs when it was stopped. Since 9e2e9f5 the ports follow slice
-  1's pin order; t30 routed globally with no overflow after 24 rounds in
-  4.5 minutes, with setup -29.2 ps (one endpoint, slice 1's `scan_in[5]`,
-  fed straight from a top `scan_in` port at slice 1's far end) after the
-  repair there; since 6cd7b3f those ports stand in the channel's mouth by
-  slice 1's scan pins, and on run t31's 5-round probe that path reads
-  +175.1 ps (t30's probe: -57.6 ps). Its hold
-  misses on the global route (-158 ps, TNS -123 ns, in the left band; -84.4
-  ps and TNS -1.14 ns after the stage's 2-hour hold repair) come
-  from one clock net: the trunk to the left band crosses slice 1, where the
-  global router finds no vertical capacity, so it detours it by 127 um, and
-  every register behind the left band's two regional roots is clocked about
-  84 ps later at FF than the tree was balanced for on placement estimates.
-  Since the channel feeders of the clock tree (a buffer at each channel's
-  mouth for the left-band roots nearest that channel), the same full-route
-  probe reads hold TNS -0.17 ns against -115.9 ns (run t33 against t31),
-  with the tree's latency kept, and setup TNS -4.36 ns against -1.52 ns
-  before any repair (worst -93.3 ps, slice 3's `scan_out[31]`).
-  The top's last sign-off figures are still t24's: setup -106.8 ps on
-  `wqe_ready` (fixed in the RTL since), hold -35 to -41 ps with most misses in
-  the WQE merge, 122 router violations, 22 LVS shorts and 15 DRC markers in
-  the left band, drop over 1.8% on all three rails, port registers up to
-  92 ps from the mean arrival and clock slew up to 147 ps at TT.
+* The top on s13's views is routed (run t34, `runs/t34_top_route.rst`): the
+  global route had no overflow after 23 rounds, its repair left setup at
+  +0.65 ps and hold at +10.0 ps on estimates, and the detailed route ended
+  with no violation. On the routed parasitics sign-off reads hold -41.1 ps at
+  SS on 11 endpoints (`hreq_ready` into the request arbiter, whose registers
+  the routed tree clocks about 56 ps after the ports' reference), setup met
+  except 2.1 ps in `func_off`, 28 pins over the slew limit at SS (slice 0's
+  scan outputs run 171 um along the 1.2 um strip between slice 0 and the
+  die's top edge), clock slew up to 144 ps at TT on 10 pins, and port
+  registers up to 82.6 ps from the mean arrival. The global router blocks M7
+  over every slice, since the slice's abstract obstructs M6 whole; a probe
+  that cut that obstruction to strips at the pin edges opened M7 there
+  (7.26 free tracks a gcell), not yet used in a run.
 * The top's register tree grows from twelve regional roots and two channel
   feeders (t28: groups within 112 ps of each other at SS after the trim; t30:
   625 to 748 ps, target 665 ps; t33 with feeders: 618 to 755 ps, target
   663 ps), balanced on placement estimates only.
-* The routed hold ECO stage handles a pin without an access point, but has
-  not run since; the top's hold repair is still off there.
-* The final netlists of run t24 and slice s5v fail the power-down
-  simulation on 24 slice `scan_out` bits, whose chains ended on unreset
-  registers; the slice's chains end on reset registers from run s11 on.
-  The top keeps the nets from the slices into their clamps out of repair from
-  run t25 on (t24 had 578 buffers there). Neither fix has been through the
-  simulation yet.
+* The flat run of t34 with s13's netlists reads setup into the slices'
+  inputs about 150 ps worse than the slice views do (-113.4 ps against
+  +35.5 ps at slice 0 at SS), not yet traced, so the views are not yet to be
+  trusted on the slices' input paths.
+* The routed hold repair put 217 delay cells into t34, got past a pin
+  without an access point by its retry, and its eight router passes ended at
+  997 violations; it stays off. The ECO stage now ends with the slice's Vt
+  swap (78 cells on t34, setup -55.7 to -36.2 ps by the flow's reference).
+* The final netlists of t34 and s13 pass the reset and scan shift
+  simulations. The power-down simulation fails on 8 slice `scan_out` bits
+  (t24 with s5v: 24): chains 2 and 3 of each slice end on an issue-entry
+  register (`chunks[3]` of entries 18 and 15) whose synchronous reset acts
+  only while its gated clock runs, which the stitch's rule of ending each
+  chain on a reset register does not yet exclude.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,604 clamps. The
