@@ -1,7 +1,9 @@
 # Chains are stitched by location after global placement. Each entry of chains
 # is {clock_port first_index count}: the scan flops clocked from clock_port form
 # count chains on scan_in[first_index] to scan_out[first_index + count - 1].
-# No chain ends on a flop whose name matches a pattern of avoid_last.
+# No chain ends on a flop whose name matches a pattern of avoid_last, nor, where
+# avoid_last holds the word gated, on a flop clocked through a clock gate (its
+# synchronous reset takes effect only while the gate is open).
 
 proc scan_clock_root { iterm } {
   set net [$iterm getNet]
@@ -101,6 +103,53 @@ proc scan_drive_output { block port net } {
   }
 }
 
+proc scan_gated { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set driver_inst [$driver getInst]
+    if { [string match ICG* [[$driver_inst getMaster] getName]] } {
+      return 1
+    }
+    set next "NULL"
+    foreach input [$driver_inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        set next $input
+      }
+    }
+    if { $next == "NULL" } {
+      return 0
+    }
+    set net [$next getNet]
+  }
+  return 0
+}
+
+proc scan_avoided { inst avoid_last } {
+  set name [$inst getName]
+  foreach pattern $avoid_last {
+    if { $pattern eq "gated" } {
+      if { [scan_gated $inst] } {
+        return 1
+      }
+    } elseif { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_stitch { enable chains avoid_last report } {
   set block [ord::get_db_block]
 
@@ -143,11 +192,13 @@ proc scan_stitch { enable chains avoid_last report } {
         [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
       set members [lmap entry $order { lindex $entry 2 }]
 
-      for { set last [expr { [llength $members] - 1 }] } { $last > 0 } { incr last -1 } {
-        set name [[lindex $members $last] getName]
-        if { [lsearch -exact [lmap pattern $avoid_last { string match $pattern $name }] 1] < 0 } {
+      for { set last [expr { [llength $members] - 1 }] } { $last >= 0 } { incr last -1 } {
+        if { ![scan_avoided [lindex $members $last] $avoid_last] } {
           break
         }
+      }
+      if { $last < 0 } {
+        error "scan_stitch: every flop of chain [expr { $first + $index }] is one that a chain may not end on"
       }
       set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 

@@ -1,7 +1,10 @@
 source $::env(FLOW_COMMON_DIR)/scan_stitch.tcl
-# Chains end on a reset register: a chain that ended on an unreset one drove
-# its scan_out unknown into the clamp after each power-up (power-x on run t24).
-scan_stitch scan_en {{clk 0 8}} {*$_DFF_P_ *$_DFFE_PP_ *$_DFFE_PN_} $::env(REPORTS_DIR)/scan_chains.txt
+# Chains end on a register that the reset always sets: a chain that ended on an
+# unreset one drove its scan_out unknown into the clamp after each power-up
+# (power-x on run t24), and so did chains that ended on a register whose
+# synchronous reset waits for its enable ($_SDFFCE_, power-x on runs t34 and
+# s13). Registers behind a clock gate are left out for the same reason.
+scan_stitch scan_en {{clk 0 8}} {*$_DFF_P_ *$_DFFE_PP_ *$_DFFE_PN_ *$_SDFFCE_* gated} $::env(REPORTS_DIR)/scan_chains.txt
 
 # scan outputs buffered
 # Each chain's last register keeps its functional loads, and the stitch puts the
