@@ -31,7 +31,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/join_vdds.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl --track floorplan=flow/wqf_top/pin_clearance.tcl \
   --track place=flow/common/scan_stitch.tcl --track place=flow/common/release_bands.tcl --track place=flow/wqf_top/place_clamps.tcl \
   --track place=flow/wqf_top/place_merge_buffer.tcl \
-  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/clock_regions.tcl --track cts=flow/common/scan_reorder.tcl \
+  --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/clock_far_sinks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/clock_regions.tcl --track cts=flow/common/scan_reorder.tcl \
   --before "floorplan=$(PYTHON_EXE) $(CURDIR)/flow/wqf_top/floorplan.py \
     --lef $(abspath $(TOP_SLICE_VIEWS))/wqf_slice.lef --stat $(abspath $(TOP_REPORTS))/synth_stat.txt \
     --out $(abspath $(TOP_WORK))/floorplan" \

@@ -12,7 +12,13 @@
 # chains, level at SS, left branches 113 ps apart at FF.
 set tolerance 20.0
 # how far after the slices' registers the target lies, in ps
-set target_offset 30.0
+# Sign-off's port window is 50 ps either side of the mean arrival at all
+# registers, the slices' three quarters of them included, so the top's groups
+# sit near the slices' registers. Run t34's routed tree drifted from the
+# placement estimates by -30 to +40 ps a group (the request arbiter's buffers
+# later, the WQE merge's earlier), which a target 30 ps after the slices left
+# outside the window (port skew 82.6 ps at SS).
+set target_offset 10.0
 # how far before the target the registers behind ::clock_early_gates may come
 set early_by 55.0
 set stage_cell BUFx4_ASAP7_75t_L
@@ -293,7 +299,7 @@ proc raise_gate {gate floor slice_tree} {
   while {1} {
     set late [group_below max $below $slice_tree]
     if {$late eq ""} break
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [clock_input $gate]
     set feed [$clock_pin getNet]
     if {$feed eq "NULL"} { puts "balance_tree.tcl: [$gate getName] has no clock net"; break }
     set driver ""
@@ -352,6 +358,37 @@ foreach name $gates {
   }
 }
 puts "balance_tree.tcl: $raised late clock gates moved up"
+
+# Late branches without a gate move up in the same way: a clock buffer fed by
+# the tree builder's delay buffers moves up past them, earliest buffer first,
+# while its latest group stays at or after the floor. The trim only delays early
+# groups, and in run t34 the builder's nineteen delay buffers above the request
+# arbiter's registers (clkbuf_region_7) left them 46 ps after the mean at
+# placement and 84 ps after it routed, where hreq_ready missed hold by 41 ps.
+set nodes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match *delaybuf_* $name] || [string match clock_trim_* $name]} continue
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} continue
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match *delaybuf_* [[$iterm getInst] getName]]} {
+      lappend nodes [list [iterm_arrival $input] $name]
+    }
+  }
+}
+set raised 0
+foreach entry [lsort -real -index 0 $nodes] {
+  set inst [$block findInst [lindex $entry 1]]
+  if {$inst eq "NULL"} continue
+  lassign [raise_gate $inst [expr {$target - $tolerance / 2}] $slice_tree] moved late
+  if {$moved} {
+    incr raised
+    puts [format "balance_tree.tcl: %s moved up past %d delay buffers, its registers at %.1f ps" [$inst getName] $moved $late]
+  }
+}
+puts "balance_tree.tcl: $raised late branches moved up"
 
 for {set round 1} {$round <= 5} {incr round} {
   set tree [clock_tree $root]

@@ -2,6 +2,14 @@
 # little before the rest (balance_tree.tcl), which run t14's tree had put 33 ps
 # after the mean at FF, so that 512 inputs missed hold by up to 95 ps.
 set ::clock_early_gates {u_cpl_router/u_input_gate/u_icg}
+
+# Registers far from their leaf buffer get a buffer of their own before the
+# trim, which then levels them with the rest. In run t34 the slice reset
+# registers slice_rst_n[0] and [1] hung 91 and 111 um from their leaves' BUFx8
+# in the left band, and the wire gave 144 ps of clock slew at TT (limit 60).
+# The limit is the slice's (45 um, leaves clustered within 30 um).
+source $::env(FLOW_COMMON_DIR)/clock_far_sinks.tcl
+clock_far_sinks 45 BUFx8_ASAP7_75t_L
 source [file join [file dirname [info script]] balance_tree.tcl]
 
 # tag RAM clocks on the register tree

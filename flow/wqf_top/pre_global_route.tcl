@@ -10,6 +10,14 @@ set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.05
 
+# Slew margin of the repair at global routing
+# The placement stage's repair aims 20% inside the slew limit (config.mk). On
+# run t34 the 28 pins over the limit at sign-off read 183 to 334 ps on the
+# global route's estimates and 322 to 387 ps extracted, mostly 1.3 to 1.45
+# times the estimate (coupling on the busy nets of the register file's
+# broadcast and the arbiter's buffers), so the repair here aims 30% inside.
+set ::env(SLEW_MARGIN) 30
+
 # Legalization after the repair at global routing
 # The repair puts buffers along a net's route, and a net that crosses a slice
 # over M7 gets some over the slice, at most 82 um from the nearest row: the
