@@ -139,6 +139,67 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   report_worst_slack -max
   if {$count == 0} break
 }
+# Slew: the driver of each pin over its slew limit goes to SLVT too, which
+# moves no pin either. On run t34's routed top, 28 pins stood over the limit
+# at SS (worst 387 ps against 320); a probe on its sign-off parasitics brought
+# 23 of them under it by their drivers' swap alone (register file broadcast
+# inverters, clamp gates, arbiter and merge registers). Swaps near a hold miss
+# are undone as above.
+proc slew_violator_pins {} {
+  set file [file join $::env(RESULTS_DIR) 6_vt_slew.rpt]
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_pins [slew_violator_pins]
+puts "vt_swap.tcl: [llength $slew_pins] pins over their slew limit"
+set count 0
+foreach pin_name $slew_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "vt_swap.tcl: slew report names $pin_name, which is no instance pin"
+  }
+  set drivers {}
+  if {[$iterm isOutputSignal]} {
+    lappend drivers [$iterm getInst]
+  } elseif {[$iterm getNet] ne "NULL"} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  foreach inst $drivers {
+    set name [$inst getName]
+    if {[dict exists $swapped $name] || [dict exists $held $name]} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [drives_clock $inst]} continue
+    set twin [faster_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    dict set swapped $name [[$inst getMaster] getName]
+    replace_cell $name $twin
+    incr count
+  }
+}
+set undone 0
+foreach name [path_neighbours min $hold_margin] {
+  if {![dict exists $swapped $name]} continue
+  replace_cell $name [dict get $swapped $name]
+  dict unset swapped $name
+  dict set held $name 1
+  incr undone
+}
+puts "vt_swap.tcl: slew, $count drivers to SLVT, $undone undone for hold, [llength [slew_violator_pins]] pins over their slew limit after"
+
 puts "vt_swap.tcl: [dict size $swapped] cells swapped to SLVT in all"
 set report [open $::env(REPORTS_DIR)/6_vt_swap.txt w]
 dict for {name master} $swapped {
