@@ -365,30 +365,68 @@ puts "balance_tree.tcl: $raised late clock gates moved up"
 # groups, and in run t34 the builder's nineteen delay buffers above the request
 # arbiter's registers (clkbuf_region_7) left them 46 ps after the mean at
 # placement and 84 ps after it routed, where hreq_ready missed hold by 41 ps.
-set nodes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match BUF* [[$inst getMaster] getName]] || [string match *delaybuf_* $name] || [string match clock_trim_* $name]} continue
-  set input [$inst findITerm A]
-  set feed [$input getNet]
-  if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} continue
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match *delaybuf_* [[$iterm getInst] getName]]} {
-      lappend nodes [list [iterm_arrival $input] $name]
+# The first pass may move slice pins too (slice 1 stood 87 ps after the other
+# slices in run t34); the target then follows the slices, and a second pass
+# moves only branches without a slice, so that the target stays where it is.
+proc tree_has_slices {tree} {
+  lassign $tree registers slices children
+  if {[llength $slices]} {
+    return 1
+  }
+  foreach child $children {
+    if {[tree_has_slices [lindex $child 1]]} {
+      return 1
     }
   }
+  return 0
 }
-set raised 0
-foreach entry [lsort -real -index 0 $nodes] {
-  set inst [$block findInst [lindex $entry 1]]
-  if {$inst eq "NULL"} continue
-  lassign [raise_gate $inst [expr {$target - $tolerance / 2}] $slice_tree] moved late
-  if {$moved} {
-    incr raised
-    puts [format "balance_tree.tcl: %s moved up past %d delay buffers, its registers at %.1f ps" [$inst getName] $moved $late]
+
+proc raise_branches {floor slice_tree with_slices} {
+  set block [ord::get_db_block]
+  set nodes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *delaybuf_* $name] || [string match clock_trim_* $name]} continue
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} continue
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match *delaybuf_* [[$iterm getInst] getName]]} {
+        lappend nodes [list [iterm_arrival $input] $name]
+      }
+    }
   }
+  set raised 0
+  foreach entry [lsort -real -index 0 $nodes] {
+    set inst [$block findInst [lindex $entry 1]]
+    if {$inst eq "NULL"} continue
+    if {!$with_slices && [output_net $inst] ne "NULL" && [tree_has_slices [clock_tree [output_net $inst]]]} continue
+    lassign [raise_gate $inst $floor $slice_tree] moved late
+    if {$moved} {
+      incr raised
+      puts [format "balance_tree.tcl: %s moved up past %d delay buffers, its registers at %.1f ps" [$inst getName] $moved $late]
+    }
+  }
+  return $raised
 }
-puts "balance_tree.tcl: $raised late branches moved up"
+
+proc slice_target {slice_tree offset} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "wqf_slice"} {
+      lappend times [expr {[iterm_arrival [$inst findITerm clk]] + $slice_tree}]
+    }
+  }
+  puts "balance_tree.tcl: slice registers at [join [lmap time $times {format %.1f $time}] {, }] ps"
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $offset}]
+}
+
+set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 1]
+puts "balance_tree.tcl: $raised late branches moved up, slices included"
+set target [slice_target $slice_tree $target_offset]
+puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
+set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 0]
+puts "balance_tree.tcl: $raised late branches without a slice moved up"
 
 for {set round 1} {$round <= 5} {incr round} {
   set tree [clock_tree $root]
