@@ -555,7 +555,10 @@ Clamps
 ~~~~~~
 
 Each slice output bit passes one ``AND2x2_ASAP7_75t_R`` in the always-on
-domain before it reaches top logic, with clamp value 0. The enable of slice
+domain before it reaches top logic, with clamp value 0. The flow may size a
+clamp or change its threshold voltage, which keeps its function; the power
+intent names every ``AND2`` of the kit's R, L and SL libraries as an isolation
+cell. The enable of slice
 ``s`` is ``scan_mode ? scan_slice_off : CLAMP[s]``. The register bit is a scan
 flop that changes with each shift cycle and cannot be the enable in test
 mode. The clamp cells and their enable nets have fixed instance names, because

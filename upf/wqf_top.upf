@@ -23,6 +23,8 @@ set_domain_supply_net PD_SLICE -primary_power_net VDDS -primary_ground_net VSS
 
 # isolation
 # every slice output is clamped to 0 in the parent domain, on VDD, by the AND2x2 cells that the RTL instantiates in u_clamp<N>_wqe, _req and _status, enabled by clamp[N]
+# The flow may size a clamp or change its threshold voltage (its enable needs the drive on long nets),
+# which keeps the function, so every AND2 of the kit's R, L and SL libraries is an isolation cell here.
 # no cell is inserted for these strategies
 # the enable is SLICE_CTRL.CLAMP[s], or scan_slice_off while scan_mode is high
 set_isolation iso_slice0 -domain PD_SLICE -elements {u_slice0} -applies_to outputs -clamp_value 0 \
@@ -35,7 +37,7 @@ set_isolation iso_slice3 -domain PD_SLICE -elements {u_slice3} -applies_to outpu
   -isolation_signal clamp[3] -isolation_sense high -location parent
 
 use_interface_cell iso_and -domain PD_SLICE -strategy {iso_slice0 iso_slice1 iso_slice2 iso_slice3} \
-  -lib_cells {AND2x2_ASAP7_75t_R}
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # power states
 add_port_state VDD -state {ON 0.63 0.70 0.77}
