@@ -20,7 +20,11 @@ set tolerance 20.0
 # outside the window (port skew 82.6 ps at SS).
 set target_offset 10.0
 # how far before the target the registers behind ::clock_early_gates may come
-set early_by 55.0
+# Sign-off's port window is 50 ps either side of the mean arrival at the top's
+# registers (midway between early and late). With the other groups trimmed
+# near the mean, 55 ps put the 512 completion input registers 53 ps before it
+# on the placement of run t37, so they come 25 ps early.
+set early_by 25.0
 set stage_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set ::clock_trim_master [[ord::get_db] findMaster $stage_cell]
@@ -427,6 +431,26 @@ set target [slice_target $slice_tree $target_offset]
 puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 0]
 puts "balance_tree.tcl: $raised late branches without a slice moved up"
+
+# The trim leaves the early gates' registers alone, so a raise above them can
+# bring them further ahead than early_by (run t37's first tree stage: the
+# completion input registers 53 ps before the mean). They are delayed to
+# early_by before the target here.
+set ::clock_trim_chains {}
+foreach name $::clock_early_gates {
+  set gate [$block findInst $name]
+  set out [output_net $gate]
+  if {$out eq "NULL"} continue
+  set late [group_below max [clock_tree $out] $slice_tree]
+  if {$late eq ""} continue
+  set count [expr {int(($target - $early_by - $late) / $::clock_trim_stage + 0.5)}]
+  if {$count >= 1} {
+    add_stages [list [clock_input $gate]] $count [$gate getLocation]
+    estimate_parasitics -placement
+  }
+  puts [format "balance_tree.tcl: %s with %d stages ahead, its registers at %.1f ps (from %.1f ps)" $name \
+    [expr {max($count, 0)}] [group_below max [clock_tree $out] $slice_tree] $late]
+}
 
 for {set round 1} {$round <= 5} {incr round} {
   set tree [clock_tree $root]
