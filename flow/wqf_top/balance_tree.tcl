@@ -230,6 +230,8 @@ proc give_back {tree target tolerance slice_tree} {
     set chain [trim_chain_below $inst]
     if {[llength $chain]} {
       set late [group_below max $below $slice_tree]
+      # the stages ahead of an early gate lead to no group that the trim sees
+      if {$late eq ""} continue
       set excess [expr {$late - $target - $tolerance / 2}]
       if {$excess > 0} {
         set count [expr {min([llength $chain], int(ceil($excess / $::clock_trim_stage)))}]
