@@ -19,12 +19,11 @@ HANDOFF_SLICE_MODES = func shift
 # The kit has abstracts of its SRAMs and no layout, so their cells stay empty
 # in both GDS, as the flow allows (GDS_ALLOW_EMPTY).
 HANDOFF_EMPTY = 'fakeram.*' 'fakeregfile.*'
-# Worst slack from the views against sign-off's, in ps. At the slow corner the
-# two read the same constraints. At typ and fast the hand-off SDC keeps the slow
-# corner's reference registers for the port budgets, where sign-off takes each
-# corner's own, so port paths move by the difference of the two arrivals.
+# Worst slack from the views against sign-off's, in ps, at every corner. Each
+# corner's SDC names that corner's reference registers, as sign-off's does, so
+# the two read the same constraints everywhere (run t34 with s13: within 0.05 ps
+# at every corner of both levels).
 HANDOFF_TOLERANCE ?= 1.0
-HANDOFF_TOLERANCE_OTHER ?= 10.0
 
 HANDOFF_PYTHON = $(PYTHON_EXE) -B
 HANDOFF_LOGS = $(HANDOFF_OUT)/logs
@@ -93,31 +92,41 @@ handoff-views:
 	  ! grep -q 'when : "(ENA)' $(HANDOFF_SEQ)/$$name || { echo "FAIL handoff: clock gate condition left in $$name"; exit 1; }; \
 	done; done
 
-	# constraints by mode, with the reference registers of the slow corner
-	for mode in $(HANDOFF_TOP_MODES); do \
-	  WQF_HANDOFF_MODE=$$mode WQF_HANDOFF_SDC=constraints/wqf_top.sdc WQF_HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
-	  WQF_HANDOFF_SPEF=$(HANDOFF_TOP)/6_final.spef WQF_HANDOFF_SEQ=$(HANDOFF_SEQ) WQF_HANDOFF_MACROS=fakeregfile_128x64 \
-	  WQF_HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/wqf_slice_slow.lib WQF_HANDOFF_OUT=$(HANDOFF_OUT)/wqf_top_$$mode.sdc \
-	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_top_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/sdc_top_$$mode.log; exit 1; }; \
-	  printf '%s\t%s\n' wqf_top_$$mode.sdc "constraints/wqf_top.sdc in $$mode, written by scripts/handoff_sdc.tcl" \
-	    >> $(HANDOFF_ORIGIN); \
-	done
-	for mode in $(HANDOFF_SLICE_MODES); do \
-	  source=$$(if [ $$mode = func ]; then echo constraints/wqf_slice.sdc; else echo constraints/wqf_slice_shift.sdc; fi); \
-	  WQF_HANDOFF_SDC=$$source WQF_HANDOFF_DB=$(HANDOFF_SLICE)/6_final.odb WQF_HANDOFF_SPEF=$(HANDOFF_SLICE)/6_final.spef \
-	  WQF_HANDOFF_SEQ=$(HANDOFF_SEQ) WQF_HANDOFF_MACROS="fakeram_256x128 fakeram7_64x256" \
-	  WQF_HANDOFF_OUT=$(HANDOFF_OUT)/wqf_slice_$$mode.sdc \
-	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_slice_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/sdc_slice_$$mode.log; exit 1; }; \
-	  printf '%s\t%s\n' wqf_slice_$$mode.sdc "$$source, written by scripts/handoff_sdc.tcl" >> $(HANDOFF_ORIGIN); \
-	done
-
-	# timing views, one session a corner
+	# the slice views that the top was built with, read by the top's sessions below
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_SLICE_VIEWS)/wqf_slice_$$corner.lib $(HANDOFF_OUT)/; \
 	  printf '%s\t%s\n' wqf_slice_$$corner.lib "$(HANDOFF_SLICE_VIEWS)/wqf_slice_$$corner.lib, the view the top was built with" \
 	    >> $(HANDOFF_ORIGIN); \
+	done
+
+	# Constraints by mode and corner. The port budgets name the register nearest
+	# the mean clock arrival at the loaded corner, so each file is written in a
+	# session of its own corner, as sign-off times it.
+	for mode in $(HANDOFF_TOP_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=wqf_top_$${mode}_$$corner; \
+	  WQF_HANDOFF_MODE=$$mode WQF_HANDOFF_CORNER=$$corner WQF_HANDOFF_SDC=constraints/wqf_top.sdc \
+	  WQF_HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb WQF_HANDOFF_SPEF=$(HANDOFF_OUT)/wqf_top_$$corner.spef \
+	  WQF_HANDOFF_SEQ=$(HANDOFF_SEQ) WQF_HANDOFF_MACROS=fakeregfile_128x64 \
+	  WQF_HANDOFF_SLICE_LIB=$(HANDOFF_OUT)/wqf_slice_$$corner.lib WQF_HANDOFF_OUT=$(HANDOFF_OUT)/$$name.sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$name.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$$name.log; exit 1; }; \
+	  printf '%s\t%s\n' $$name.sdc "constraints/wqf_top.sdc in $$mode at $$corner, written by scripts/handoff_sdc.tcl" \
+	    >> $(HANDOFF_ORIGIN); \
+	done; done
+	for mode in $(HANDOFF_SLICE_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=wqf_slice_$${mode}_$$corner; \
+	  source=$$(if [ $$mode = func ]; then echo constraints/wqf_slice.sdc; else echo constraints/wqf_slice_shift.sdc; fi); \
+	  WQF_HANDOFF_MODE=$$mode WQF_HANDOFF_CORNER=$$corner WQF_HANDOFF_SDC=$$source \
+	  WQF_HANDOFF_DB=$(HANDOFF_SLICE)/6_final.odb WQF_HANDOFF_SPEF=$(HANDOFF_OUT)/wqf_slice_$$corner.spef \
+	  WQF_HANDOFF_SEQ=$(HANDOFF_SEQ) WQF_HANDOFF_MACROS="fakeram_256x128 fakeram7_64x256" \
+	  WQF_HANDOFF_OUT=$(HANDOFF_OUT)/$$name.sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$name.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$$name.log; exit 1; }; \
+	  printf '%s\t%s\n' $$name.sdc "$$source at $$corner, written by scripts/handoff_sdc.tcl" >> $(HANDOFF_ORIGIN); \
+	done; done
+
+	# timing views of the top, one session a corner
+	for corner in $(HANDOFF_CORNERS); do \
 	  WQF_HANDOFF_CORNER=$$corner WQF_HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb WQF_HANDOFF_SPEF=$(HANDOFF_TOP)/6_final.spef \
 	  WQF_HANDOFF_SDC=constraints/wqf_top.sdc WQF_HANDOFF_MODE=func WQF_HANDOFF_SEQ=$(HANDOFF_SEQ) \
 	  WQF_HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/wqf_slice_$$corner.lib WQF_HANDOFF_OUT=$(HANDOFF_OUT)/wqf_top_$$corner.lib \
@@ -151,11 +160,11 @@ handoff-check:
 	$(HANDOFF_CHECK) upf --folder $(HANDOFF_OUT) --seq $(HANDOFF_SEQ) --build $(HANDOFF_OUT)/check/upf || status=1; \
 	$(HANDOFF_CHECK) timing --folder $(HANDOFF_OUT) --level wqf_top --signoff $(HANDOFF_SIGNOFF)/wqf_top \
 	  --modes $(HANDOFF_TOP_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --jobs $(HANDOFF_JOBS) \
-	  --tolerance-other $(HANDOFF_TOLERANCE_OTHER) --seq $(HANDOFF_SEQ) --threads 1 --build $(HANDOFF_OUT)/check/timing_top \
+	  --seq $(HANDOFF_SEQ) --threads 1 --build $(HANDOFF_OUT)/check/timing_top \
 	  || status=1; \
 	$(HANDOFF_CHECK) timing --folder $(HANDOFF_OUT) --level wqf_slice --signoff $(HANDOFF_SIGNOFF)/wqf_slice \
 	  --modes $(HANDOFF_SLICE_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) --jobs $(HANDOFF_JOBS) \
-	  --tolerance-other $(HANDOFF_TOLERANCE_OTHER) --seq $(HANDOFF_SEQ) --threads 1 --build $(HANDOFF_OUT)/check/timing_slice \
+	  --seq $(HANDOFF_SEQ) --threads 1 --build $(HANDOFF_OUT)/check/timing_slice \
 	  || status=1; \
 	exit $$status
 
@@ -185,12 +194,16 @@ handoff-cases:
 	  scripts/handoff_check.py upf --folder $(HANDOFF_CASES)/upf --seq $(HANDOFF_CASES)/liberty \
 	  --build $(HANDOFF_CASES)/upf/check
 	for variant in unmatched disagree; do \
-	  match=$$([ $$variant = unmatched ] && echo 'wqf_slice_func.sdc at slow: .*missing_port' || echo 'in func at slow, sign-off 9900.0 ps'); \
+	  match=$$([ $$variant = unmatched ] && echo 'wqf_slice_func_slow.sdc: .*missing_port' || echo 'in func at slow, sign-off 9900.0 ps'); \
 	  $(HANDOFF_CASE_CHECK) --match "$$match" -- scripts/handoff_check.py timing \
 	    --folder $(HANDOFF_CASES)/timing_$$variant --level wqf_slice --signoff $(HANDOFF_CASES)/timing_$$variant/signoff \
-	    --modes func --corners slow --tolerance 1 --tolerance-other 10 --seq $(HANDOFF_CASES)/liberty --jobs 1 \
+	    --modes func --corners slow --tolerance 1 --seq $(HANDOFF_CASES)/liberty --jobs 1 \
 	    --build $(HANDOFF_CASES)/timing_$$variant/check || exit 1; \
 	done
+	$(HANDOFF_CASE_CHECK) --match 'wqf_slice_func_typ.sdc was written in func at slow; wqf_slice_func_fast.sdc is missing' -- \
+	  scripts/handoff_check.py timing --folder $(HANDOFF_CASES)/timing_corners --level wqf_slice \
+	  --signoff $(HANDOFF_CASES)/timing_corners/signoff --modes func --corners slow typ fast --tolerance 1 \
+	  --seq $(HANDOFF_CASES)/liberty --jobs 1 --build $(HANDOFF_CASES)/timing_corners/check
 	$(HANDOFF_CASE_CHECK) --match 'line 3: cannot read' -- scripts/ir_map.py --signoff $(HANDOFF_CASES)/ir/wqf_top \
 	  --run case --out $(HANDOFF_CASES)/ir/maps
 

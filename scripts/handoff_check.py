@@ -383,6 +383,25 @@ def signoff_slack(folder, mode, corner, kind):
     return min(values)
 
 
+def sdc_path(options, mode, corner):
+    return os.path.join(options.folder, f"{options.level}_{mode}_{corner}.sdc")
+
+
+def sdc_label(options, mode, corner):
+    # the writer's first line names the mode and corner that it loaded
+    path = sdc_path(options, mode, corner)
+    if not os.path.isfile(path):
+        return f"{os.path.basename(path)} is missing"
+    with open(path) as stream:
+        first = stream.readline()
+    match = re.match(r"# (\S+) at (\S+):", first)
+    if not match:
+        return f"{os.path.basename(path)} does not begin with its mode and corner"
+    if match.groups() != (mode, corner):
+        return f"{os.path.basename(path)} was written in {match.group(1)} at {match.group(2)}"
+    return None
+
+
 def time_one(options, mode, corner):
     work = os.path.join(options.build, f"{mode}_{corner}")
     os.makedirs(work, exist_ok=True)
@@ -390,7 +409,7 @@ def time_one(options, mode, corner):
     lines = link_lines(level, options.folder, corner, options.seq)
     lines += [f"read_spef {os.path.join(options.folder, f'{level}_{corner}.spef')}",
               "puts HANDOFF_SDC_BEGIN",
-              f"read_sdc {os.path.join(options.folder, f'{level}_{mode}.sdc')}",
+              f"read_sdc {sdc_path(options, mode, corner)}",
               "puts HANDOFF_SDC_END",
               "puts \"HANDOFF_SLACK setup [sta::format_time [sta::worst_slack_cmd max] 6] "
               "hold [sta::format_time [sta::worst_slack_cmd min] 6] unit [sta::unit_scale_abbreviation time]\"",
@@ -421,6 +440,9 @@ def time_one(options, mode, corner):
 def check_timing(options):
     os.makedirs(options.build, exist_ok=True)
     jobs = [(mode, corner) for mode in options.modes for corner in options.corners]
+    labels = [label for label in (sdc_label(options, mode, corner) for mode, corner in jobs) if label]
+    if labels:
+        raise Failure("; ".join(labels))
     reference = {}
     for mode, corner in jobs:
         reference[(mode, corner)] = (signoff_slack(options.signoff, mode, corner, "setup") * 1000.0,
@@ -435,23 +457,21 @@ def check_timing(options):
             except Failure as problem:
                 problems.append(str(problem))
     print(f"{'mode':10} {'corner':6} {'setup':>9} {'sign-off':>9} {'hold':>9} {'sign-off':>9}   (ps)")
-    off = {True: 0.0, False: 0.0}
+    off = 0.0
     for mode, corner, setup, hold, messages in results:
         signed_setup, signed_hold = reference[(mode, corner)]
         print(f"{mode:10} {corner:6} {setup:9.1f} {signed_setup:9.1f} {hold:9.1f} {signed_hold:9.1f}")
         for message in messages[:5]:
-            problems.append(f"{options.level}_{mode}.sdc at {corner}: {message}")
-        tolerance = options.tolerance if corner == options.corners[0] else options.tolerance_other
+            problems.append(f"{options.level}_{mode}_{corner}.sdc: {message}")
         for kind, ours, theirs in (("setup", setup, signed_setup), ("hold", hold, signed_hold)):
-            off[corner == options.corners[0]] = max(off[corner == options.corners[0]], abs(ours - theirs))
-            if abs(ours - theirs) > tolerance:
+            off = max(off, abs(ours - theirs))
+            if abs(ours - theirs) > options.tolerance:
                 problems.append(f"{kind} {ours:.1f} ps in {mode} at {corner}, sign-off {theirs:.1f} ps")
     if problems:
         raise Failure("; ".join(problems))
     return (f"{options.level} from the hand-off views in {len(results)} sessions ({' '.join(options.modes)} at "
-            f"{' '.join(options.corners)}): every SDC read without a warning, worst setup and hold within "
-            f"{off[True]:.2f} ps of sign-off's at {options.corners[0]} (tolerance {options.tolerance} ps) and "
-            f"{off[False]:.2f} ps at the others (tolerance {options.tolerance_other} ps)")
+            f"{' '.join(options.corners)}), each with the SDC written at its corner: every SDC read without a warning, "
+            f"worst setup and hold within {off:.2f} ps of sign-off's (tolerance {options.tolerance} ps)")
 
 
 def parse_upf(path):
@@ -708,8 +728,7 @@ timing.add_argument("--level", required=True, choices=sorted(MACROS))
 timing.add_argument("--signoff", required=True, help="that level's sign-off folder")
 timing.add_argument("--modes", nargs="+", required=True)
 timing.add_argument("--corners", nargs="+", required=True)
-timing.add_argument("--tolerance", type=float, required=True, help="ps at the first corner, the SDC's own")
-timing.add_argument("--tolerance-other", type=float, required=True, help="ps at the other corners")
+timing.add_argument("--tolerance", type=float, required=True, help="ps, at every corner")
 timing.add_argument("--seq", required=True, help="folder of the sequential Liberty copies")
 timing.add_argument("--jobs", type=int, default=2)
 timing.add_argument("--threads", type=int, default=1)

@@ -4,7 +4,8 @@
 # that obstructs the notch, timing views written beside a slower corner, power
 # intent that names a missing signal over a netlist with a buffer before its
 # clamp, constraints that match nothing, figures that disagree with sign-off's,
-# and a voltage file with an unreadable line.
+# constraints of one corner standing in for another's and a missing corner, and
+# a voltage file with an unreadable line.
 import hashlib
 import json
 import os
@@ -246,10 +247,17 @@ endmodule
 1 u_invert:A 0.001
 *END
 """)
-    write(f"{folder}/wqf_slice_func.sdc", "create_clock -name clk -period 1000 [get_ports clk]\n"
+    write(f"{folder}/wqf_slice_func_slow.sdc", "# func at slow: SS cells, wqf_slice_slow.spef\n"
+          "create_clock -name clk -period 1000 [get_ports clk]\n"
           "set_input_delay 100 -clock clk [get_ports d]\nset_output_delay 100 -clock clk [get_ports q]\n" + extra)
     for kind in ("setup", "hold"):
         write(f"{folder}/signoff/timing/func/SS/{kind}.rpt", f"Startpoint: case\n              {slack}   slack (MET)\n")
+
+# per-corner constraints: the typical file is a copy of the slow one, and the
+# fast one was not written
+constraints = "# func at slow: SS cells, wqf_slice_slow.spef\ncreate_clock -name clk -period 1000 [get_ports clk]\n"
+write("timing_corners/wqf_slice_func_slow.sdc", constraints)
+write("timing_corners/wqf_slice_func_typ.sdc", constraints)
 
 # IR map: a voltage file with an unreadable line
 write("ir/wqf_top/layout/final.def", "VERSION 5.8 ;\nDESIGN wqf_top ;\nUNITS DISTANCE MICRONS 1000 ;\n"
