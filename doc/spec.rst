@@ -783,7 +783,16 @@ arrival, in functional and shift mode alike, which the top's register, wires and
 of m1 these inputs of slices 1 to 3 held +45 ps or more with the slice's own
 repair counted from 0), and the flat timing check holds the top to it. Scan
 inputs keep a budget of 0. The ``reg_clk`` tree serves only the front end
-in the bottom band. The register port is the only crossing between the two
+in the bottom band.
+
+The top's tree is built to a latency target after the tree builder has run.
+Branches that arrive late move up past the builder's delay buffers, slice
+pins included, and the target is then the mean register arrival of the four
+slices plus 10 ps. Early groups get BUFx4 stages until they lie within 10 ps
+of it. The completion input registers behind ``u_cpl_router/u_input_gate``
+are placed 25 ps before the target, so that the 512 input bits need no hold
+cells, while staying inside the 50 ps port window about the mean arrival of
+the top's registers (run t38). The register port is the only crossing between the two
 clocks (see Register port).
 
 Each reset pin enters a ``wqf_reset_sync`` in the domain it resets. Its two

@@ -73,6 +73,35 @@ set_clock_latency -source 0 [all_clocks]
 report_clock_min_period
 report_clock_skew
 write_timing_model -library_name wqf_slice_$corner $views/wqf_slice_$corner.lib
+
+# slew limit at the slice's pins
+# write_timing_model gives the pins no transition limit, and its setup and hold
+# values are scalars taken at the sharp edge that the constraints leave without
+# a driving cell. The top therefore neither repaired nor judged the slew at the
+# slice's inputs: on run t34, cfg_chunk_cap[0] reached slice 0 with 1,150 ps of
+# slew at SS, and flat timing read 150 ps less setup slack there than the view.
+# The view takes the kit's limit, which the slice's port buffers have.
+set kit [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib*]
+set stream [open $kit rb]
+set data [read $stream]
+close $stream
+if {[string match *.gz $kit]} {
+  set data [zlib gunzip $data]
+}
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $data -> limit]} {
+  error "slice_views.tcl: no default_max_transition in $kit"
+}
+set stream [open $views/wqf_slice_$corner.lib]
+set view [read $stream]
+close $stream
+set count [regsub -all {(\n(\s*)direction : input;)} $view "\\1\n\\2max_transition : $limit;" view]
+if {$count == 0} {
+  error "slice_views.tcl: no input pin in the $corner view"
+}
+set stream [open $views/wqf_slice_$corner.lib w]
+puts -nonewline $stream $view
+close $stream
+puts "slice_views.tcl: $corner view limits slew to $limit at $count input pins and buses"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/wqf_slice.lef
 }
