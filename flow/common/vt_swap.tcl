@@ -108,12 +108,12 @@ proc path_neighbours {delay limit} {
   return [dict keys $found]
 }
 
-# swapped instance -> its master before; cells undone for hold stay undone
-set swapped [dict create]
-set held [dict create]
-for {set pass 1} {$pass <= 8} {incr pass} {
+# named cells to their SLVT twins, where they have one and may change
+proc swap_to_slvt {names swapped_name held_name} {
+  upvar 1 $swapped_name swapped $held_name held
+  set block [ord::get_db_block]
   set count 0
-  foreach name [path_instances max $setup_margin] {
+  foreach name $names {
     if {[dict exists $swapped $name] || [dict exists $held $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
@@ -124,17 +124,31 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     replace_cell $name $twin
     incr count
   }
-  # undo swaps on paths that now come too close to a hold miss, and beside
-  # them: a swapped cell changes the load on the nets that it reads, and in
-  # run s11 hold went from +1.1 to -4.9 ps on a path with no swapped cell on it
+  return $count
+}
+
+# Swaps on paths that now come too close to a hold miss, and beside them, are
+# undone: a swapped cell changes the load on the nets that it reads, and in run
+# s11 hold went from +1.1 to -4.9 ps on a path with no swapped cell on it.
+proc undo_near_hold {margin swapped_name held_name} {
+  upvar 1 $swapped_name swapped $held_name held
   set undone 0
-  foreach name [path_neighbours min $hold_margin] {
+  foreach name [path_neighbours min $margin] {
     if {![dict exists $swapped $name]} continue
     replace_cell $name [dict get $swapped $name]
     dict unset swapped $name
     dict set held $name 1
     incr undone
   }
+  return $undone
+}
+
+# swapped instance -> its master before; cells undone for hold stay undone
+set swapped [dict create]
+set held [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set count [swap_to_slvt [path_instances max $setup_margin] swapped held]
+  set undone [undo_near_hold $hold_margin swapped held]
   puts "vt_swap.tcl: pass $pass, $count cells to SLVT, $undone undone for hold"
   report_worst_slack -max
   if {$count == 0} break
@@ -163,41 +177,24 @@ proc slew_violator_pins {} {
 }
 set slew_pins [slew_violator_pins]
 puts "vt_swap.tcl: [llength $slew_pins] pins over their slew limit"
-set count 0
+set drivers {}
 foreach pin_name $slew_pins {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   if {$iterm eq "NULL" || $iterm eq ""} {
     error "vt_swap.tcl: slew report names $pin_name, which is no instance pin"
   }
-  set drivers {}
   if {[$iterm isOutputSignal]} {
-    lappend drivers [$iterm getInst]
+    lappend drivers [[$iterm getInst] getName]
   } elseif {[$iterm getNet] ne "NULL"} {
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
-        lappend drivers [$other getInst]
+        lappend drivers [[$other getInst] getName]
       }
     }
   }
-  foreach inst $drivers {
-    set name [$inst getName]
-    if {[dict exists $swapped $name] || [dict exists $held $name]} continue
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [drives_clock $inst]} continue
-    set twin [faster_twin [$inst getMaster]]
-    if {$twin eq ""} continue
-    dict set swapped $name [[$inst getMaster] getName]
-    replace_cell $name $twin
-    incr count
-  }
 }
-set undone 0
-foreach name [path_neighbours min $hold_margin] {
-  if {![dict exists $swapped $name]} continue
-  replace_cell $name [dict get $swapped $name]
-  dict unset swapped $name
-  dict set held $name 1
-  incr undone
-}
+set count [swap_to_slvt [lsort -unique $drivers] swapped held]
+set undone [undo_near_hold $hold_margin swapped held]
 puts "vt_swap.tcl: slew, $count drivers to SLVT, $undone undone for hold, [llength [slew_violator_pins]] pins over their slew limit after"
 
 puts "vt_swap.tcl: [dict size $swapped] cells swapped to SLVT in all"
