@@ -102,6 +102,7 @@ top-final:
 	$(MAKE) --no-print-directory top-flow TOP_UPTO=final
 
 # Hold repair on the routed database, as a variant of its own (see slice-eco):
+# with the repair off, the nets in the router's last violations are routed again.
 # hold_eco.tcl adds delay cells with the parasitics of the base variant's final
 # report (6_final.spef, copied as 6_eco_in.spef), routes the touched nets again
 # and writes its 6_1_fill.odb; the flow's final report and GDS steps follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
@@ -130,6 +131,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	if test -f $(TOP_REPORTS)/5_route_drc.rpt; then cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/6_eco_in_drc.rpt; fi
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl

@@ -45,6 +45,57 @@ proc report_state {label} {
   report_worst_slack -min
   report_tns -min
 }
+# A pin can lose its access points next to the new cells, on nets that the
+# repair did not touch (DRT-1231, seen on run t23's merge flops). The router
+# names the pin only in the log, so the pin is read from there, the wires of
+# every net on that cell and on the cells within 2 um are removed, and the
+# route is started again.
+proc eco_route {route_args} {
+  set block [ord::get_db_block]
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set reach [ord::microns_to_dbu 2.0]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 5} {
+      error $message
+    }
+    set stream [open $log_file]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "hold_eco.tcl: DRT-1231 without a pin name in $log_file"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "hold_eco.tcl: DRT-1231 on $pin, whose cell is not in the block"
+    }
+    set box [$inst getBBox]
+    set cleared 0
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "hold_eco.tcl: no access point on $pin, wires of $cleared nets around it removed, route started again"
+  }
+}
+
 # HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
 # grid script alone.
 if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
@@ -169,58 +220,41 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   set route_args [list -droute_end_iter $route_iterations -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
 
-  # A pin can lose its access points next to the new cells, on nets that the
-  # repair did not touch (DRT-1231, seen on run t23's merge flops). The router
-  # names the pin only in the log, so the pin is read from there, the wires of
-  # every net on that cell and on the cells within 2 um are removed, and the
-  # route is started again.
-  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set reach [ord::microns_to_dbu 2.0]
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= 5} {
-      error $message
-    }
-    set stream [open $log_file]
-    set text [read $stream]
-    close $stream
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "hold_eco.tcl: DRT-1231 without a pin name in $log_file"
-    }
-    set pin [lindex $pins end]
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      error "hold_eco.tcl: DRT-1231 on $pin, whose cell is not in the block"
-    }
-    set box [$inst getBBox]
-    set cleared 0
-    foreach neighbour [$block getInsts] {
-      set other [$neighbour getBBox]
-      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    puts "hold_eco.tcl: no access point on $pin, wires of $cleared nets around it removed, route started again"
-  }
+  eco_route $route_args
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+} elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
+  # Nets that the router left in violation lose their wires and are routed
+  # again. Run t38's route ended on one short, cpl_data[1551] into slice 3's
+  # M6 obstruction by its pin.
+  set stream [open $::env(RESULTS_DIR)/6_eco_in_drc.rpt]
+  set text [read $stream]
+  close $stream
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  set destroyed 0
+  if {[llength $names]} {
+    global_route -start_incremental
+    foreach entry $names {
+      set name [string range $entry 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "hold_eco.tcl: the router's report names $name, which is not in the block"
+      }
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    global_route -end_incremental
+    eco_route [list -droute_end_iter $route_iterations -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+    global_connect
+  }
+  puts "hold_eco.tcl: [llength $names] nets in the router's violations, wires of $destroyed removed and routed again"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
