@@ -453,6 +453,50 @@ named in the records, reduced for the repository with
      - 7,433 after the second pass; not routed
      - as t25
      - 
+   * - t36
+     - ``wqf_top``
+     - as t29, flow of 0ddc8b1 (late branches raised past the builder's delay buffers, target 10 ps after the slices, far clock sinks buffered, repair at global route 30% inside the slew limit)
+     - global route (10 threads); its detailed route was stopped in its first minutes, since raising slice 1's branch had lowered the slices' mean after the target was fixed
+     - +1.27 at global route (42 endpoints before its repair, worst -61.1)
+     -
+     - +10.0 at global route
+     - 0 after 24 rounds
+     - not routed
+     - as t25
+     -
+   * - t37
+     - ``wqf_top``
+     - as t29, flow of 06e4c35 (the target follows the slices after the first raise)
+     - tree stage; stopped at global route, since the completion input registers came 53 ps before the mean (placement estimates)
+     -
+     -
+     -
+     -
+     - not routed
+     - as t25
+     -
+   * - t38
+     - ``wqf_top``
+     - as t29, flow of e60e8c5 (t36's changes, the target following the slices, the completion inputs 25 ps early), ECO stage of 0ae7dfb without its reroute (t38b)
+     - routed, GDS, sign-off of t38b (see its record)
+     - +0.93 at global route; -50.0 routed (flow's reference), -19.3 after 64 cells swapped; sign-off met everywhere, +10.5 at SS
+     -
+     - +10.0 at global route; sign-off -6.1 (SS, 2 endpoints), -12.4 (FF, 46)
+     - 0 after 25 rounds
+     - 1 router violation (a short into slice 3's obstruction) after 12 passes; LVS passes
+     - as t25
+     - port skew 60.2 ps, clock slew 68.4 ps on 1 pin, 6 slew pins over (t34: 82.6 ps, 144.4 ps on 10, 28)
+   * - s14
+     - ``wqf_slice``
+     - 1d2514f, flow of 477f40f (no chain ends on a ``$_SDFFCE_`` register or on one behind a clock gate)
+     - global route (4 threads); its detailed route was stopped in its fourth pass to leave memory to t38's
+     -
+     -
+     -
+     -
+     - 2,260 after the third pass; not routed
+     - as s13
+     - power-down simulation on its global-route netlist with t34's final top netlist passes
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)

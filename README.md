@@ -192,18 +192,26 @@ and reason. The main ones:
   663 ps), balanced on placement estimates only.
 * The flat run of t34 with s13's netlists reads setup into the slices'
   inputs about 150 ps worse than the slice views do (-113.4 ps against
-  +35.5 ps at slice 0 at SS), not yet traced, so the views are not yet to be
-  trusted on the slices' input paths.
+  +35.5 ps at slice 0 at SS). The cause is the views: `write_timing_model`
+  gives their pins no slew limit and scalar setup and hold values, so
+  neither the top's repair nor sign-off saw the register file's broadcast
+  nets reach the slices with up to 1.15 ns of slew. Since 31f79f8 every input
+  pin of the views carries the kit's 320 ps limit; on t34 the new view puts
+  155 slice input pins over it. Runs t34 and t38 were built and signed off on
+  views without the limit (`runs/t38_top_tree.rst`).
 * The routed hold repair put 217 delay cells into t34, got past a pin
   without an access point by its retry, and its eight router passes ended at
   997 violations; it stays off. The ECO stage now ends with the slice's Vt
   swap (78 cells on t34, setup -55.7 to -36.2 ps by the flow's reference).
 * The final netlists of t34 and s13 pass the reset and scan shift
-  simulations. The power-down simulation fails on 8 slice `scan_out` bits
-  (t24 with s5v: 24): chains 2 and 3 of each slice end on an issue-entry
-  register (`chunks[3]` of entries 18 and 15) whose synchronous reset acts
-  only while its gated clock runs, which the stitch's rule of ending each
-  chain on a reset register does not yet exclude.
+  simulations and fail the power-down simulation on 8 slice `scan_out`
+  bits: chains 2 and 3 of each slice ended on an issue-entry register whose
+  synchronous reset waits for its enable behind a clock gate. Since 477f40f
+  no chain ends on such a register or on any register behind a clock gate;
+  with s14's netlist after global route and t34's final top netlist the
+  power-down simulation passes (22,253 cycles, no top flop, top output or
+  open slice output unknown). s14 is not yet routed, so no final netlist
+  has passed.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,604 clamps. The
