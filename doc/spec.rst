@@ -790,9 +790,10 @@ Branches that arrive late move up past the builder's delay buffers, slice
 pins included, and the target is then the mean register arrival of the four
 slices plus 10 ps. Early groups get BUFx4 stages until they lie within 10 ps
 of it. The completion input registers behind ``u_cpl_router/u_input_gate``
-are placed 25 ps before the target, so that the 512 input bits need no hold
-cells, while staying inside the 50 ps port window about the mean arrival of
-the top's registers (run t38). The register port is the only crossing between the two
+are placed 25 ps before the target, which eases hold on their 512 inputs and
+keeps them inside the 50 ps port window about the mean arrival of the top's
+registers. On run t38 every port register but one lay within 50 ps of that
+mean at SS (the worst 60.2 ps). The register port is the only crossing between the two
 clocks (see Register port).
 
 Each reset pin enters a ``wqf_reset_sync`` in the domain it resets. Its two

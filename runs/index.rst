@@ -520,4 +520,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, s14, the views' slew limit, the hand-off on t34).

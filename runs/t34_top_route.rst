@@ -325,7 +325,7 @@ not been traced. Clock slew fails as sign-off does: 10 clock pins over
 Pictures: ``runs/wqf_top_place.png`` (``make top-image`` on t34's
 ``3_place.odb``), ``runs/wqf_top_route.png`` and ``runs/wqf_top_congestion.png``
 (``make top-route-images`` on its ``6_final.odb`` and ``5_1_grt.odb``), which
-replace t23's, and the static drop of the sign-off run,
+replaced t23's and are replaced in turn by t38's, and the static drop of the sign-off run,
 ``runs/t34_wqf_top_VDD_ir.png``, ``t34_wqf_top_VDDS_ir.png`` and
 ``t34_wqf_top_VSS_ir.png`` (``scripts/ir_map.py`` on ``build/signoff/t34``).
 

@@ -9,9 +9,9 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t34: the L-shaped die with a corner-quarter notch and four slices">
+<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t38: the L-shaped die with a corner-quarter notch and four slices">
 
-The routed top level of run t34 on the corner-quarter outline: three slices
+The routed top level of run t38 on the corner-quarter outline: three slices
 in the left column, the fourth at the bottom right, the host-side hub under
 the notch, the WQE merge buffers beside each slice's WQE pins in the left
 band and slice 3's buffer at the left end of the bottom band.
@@ -51,12 +51,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% (3.3 mV), both at (128, 81) um by a cache SRAM; maps below | s13 sign-off |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 294.3 ps at SS); clock slew 45.5 ps at TT (limit 60); port registers within 25.3 ps of the mean at SS (limit 50) | s13 sign-off |
 | slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
-| top setup WNS in `func` | 0 | met at SS, TT and FF in `func`, `shift` and `shift_off`; `func_off` -2.1 ps at SS (1 endpoint, `wqe_ready` into the WQE merge's valid register), after 78 cells swapped to SLVT on the routed database (t23: -106.8 ps) | t34 sign-off |
-| top hold WNS in `func` | 0 | SS -41.1 ps (11 endpoints, -0.22 ns in all), TT -36.5 ps, FF -30.1 ps (18), worst `hreq_ready` into the request arbiter's grant register, clocked about 56 ps after the ports' reference; the routed hold repair is not applied (its t34 trial left 997 router violations) | t34 sign-off |
-| top global route | no overflow | 0 overflow after 23 extra rounds (4 min 37 s); t29 (ports in bit order) about 57 rounds | t34; t29 |
-| top DRC, LVS | clean | 0 router violations after 15 passes (72 min on 12 threads); LVS passes; DRC passes, no marker in a judged rule on 492 of 2,460 windows (296,797 markers in 19 rules that stock blocks break too) | t34 sign-off |
-| top static IR drop | within 1.8% | VDD 1.32% (9.3 mV, at (199, 270) um by slice 1's right edge), VDDS 0.86% (6.0 mV), VSS 1.70% (11.9 mV, at (376, 275) um by the notch corner); maps below (t23: 2.20%, 2.99%, 2.86%) | t34 sign-off |
-| top slew and clock slew | within limits | 28 pins over 320 ps at SS (2 at TT and FF), worst 387 ps on slice 0's scan output path along the die's top edge; clock slew at TT 144.4 ps on 10 pins (limit 60), worst `slice_rst_n[1]`; port registers within 82.6 ps of the mean arrival at SS (14 of 1,713 over 50 ps; t23: 548 of 1,193) | t34 sign-off |
+| top setup WNS in `func` | 0 | met in every mode at every corner, +10.5 ps at SS, after 64 cells swapped to SLVT on the routed database (t34: -2.1 ps in `func_off`) | t38 sign-off |
+| top hold WNS in `func` | 0 | SS -6.1 ps (2 endpoints, `hreq_ready` into the request arbiter's grant register), TT -5.2 ps, FF -12.4 ps (46 endpoints, -0.10 ns in all, scan inputs inside the arbiter); t34: -41.1, -36.5, -30.1 ps; the routed hold repair is not applied | t38 sign-off |
+| top global route | no overflow | 0 overflow after 25 extra rounds (t34: 23) | t38 |
+| top DRC, LVS | clean | 1 router violation after 12 passes, a short on M6 between `cpl_data[1551]` and slice 3's obstruction by its pin (t34: 0); LVS passes | t38 sign-off |
+| top static IR drop | within 1.8% | VDD 1.34% (9.4 mV), VDDS 0.86% (6.0 mV), VSS 1.8049% (12.6 mV at (377, 280) um, the hub's corner under the notch), 0.005 points over; maps below (t34: 1.32%, 0.86%, 1.70%) | t38 sign-off |
+| top slew and clock slew | within limits | 6 pins over 320 ps at SS (3 at TT and FF), worst 416 ps on slice 0's scan output path along the die's top edge; clock slew at TT 68.4 ps on 1 pin (limit 60), `rst_wqe_merge_n`; port registers within 60.2 ps of the mean arrival at SS (1 of 1,713 over 50 ps); t34: 28 pins, 144.4 ps on 10 pins, 82.6 ps (14 over). Slice input pins are not judged, since the views that t38 used carry no slew limit there | t38 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -77,13 +77,13 @@ Static drop of the slice in sign-off run s13 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
 voltage files at the workload's power.
 
-<img src="runs/t34_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t34, worst 9.25 mV">
-<img src="runs/t34_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t34, worst 6.02 mV">
-<img src="runs/t34_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t34, worst 11.9 mV">
+<img src="runs/t38_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t38, worst 9.38 mV">
+<img src="runs/t38_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t38, worst 6.02 mV">
+<img src="runs/t38_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t38, worst 12.6 mV">
 
-Static drop of the top in sign-off run t34 (VDD, VDDS, VSS), drawn by the
+Static drop of the top in sign-off run t38 (VDD, VDDS, VSS), drawn by the
 same script from that run's voltage files, with the slices, the bumps and
-the worst point marked.
+the worst point marked. The maps of run t34 stay in `runs/` beside its record.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
