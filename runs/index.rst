@@ -478,7 +478,7 @@ named in the records, reduced for the repository with
    * - t38
      - ``wqf_top``
      - as t29, flow of e60e8c5 (t36's changes, the target following the slices, the completion inputs 25 ps early), ECO stage of 0ae7dfb without its reroute (t38b)
-     - routed, GDS, sign-off of t38b (see its record)
+     - routed, GDS, whole sign-off run of t38b: SIGNOFF FAIL on the VSS drop alone (1.8049%), routing, slack, clocks and electrical open; DRC, LVS, levels and goals pass
      - +0.93 at global route; -50.0 routed (flow's reference), -19.3 after 64 cells swapped; sign-off met everywhere, +10.5 at SS
      -
      - +10.0 at global route; sign-off -6.1 (SS, 2 endpoints), -12.4 (FF, 46)

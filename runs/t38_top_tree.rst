@@ -313,6 +313,23 @@ register file's broadcast nets was not traced. The views still carry no slew
 limit at their pins in this run. The own clock slew check reads
 68.4 ps at TT on ``rst_wqe_merge_n``, as sign-off does.
 
+The whole sign-off run followed (``build/signoff/t38``, 6 jobs, with
+``--record``, from a clone of 6f7cce3, whose pending rows held t38b's slack,
+clocks, electrical and routing figures; 4,226 s for DRC, the longest check):
+
+::
+
+    SIGNOFF FAIL wqf_top (not signed off): 23 passed; failed: ir; open: routing, slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+DRC passes (no marker in a judged rule on the 492 of 2,460 windows that the
+deck samples; 298,104 markers in 19 rules that stock blocks break too), as do
+LVS, levels (s13 whole on the same GDS and RTL), goals, the bench, mutants
+and the gate-level simulation. Its figures went to ``runs/signoff.csv``
+(power 207.7 mW, wire length 1,362,170 um, cell area 8,451 um2). The lock
+reads N/A because the clone lies outside the working folder. The ``ir``
+row was added to the pending list after the run.
+
 Static IR of the whole run (``build/signoff/t38``): VDD 1.34% (9.38 mV),
 VDDS 0.86% (6.02 mV), and VSS 1.8049% (12.6 mV at ``hold13130``, (376.6,
 279.7) um), 0.005 points over the limit of 1.8% (t34: 1.32%, 0.86% and

@@ -20,15 +20,20 @@ band and slice 3's buffer at the left end of the bottom band.
 
 The block is not signed off. `wqf_slice` reads SIGNOFF PASS (run s13, RTL
 1d2514f). `wqf_top` has been routed on the corner-quarter outline with s13's
-views (run t34, flow of 2828a46 with the ECO stage of 7a16b45) and taken
-through a whole `signoff run`: routing, LVS, DRC (on the 492 of 2,460
-windows that the deck samples), static IR and the levels check pass, while
-hold (-41.1 ps at SS on 11 endpoints), a setup miss of 2.1 ps in `func_off`,
-port-register skew, clock slew and slew on long nets stay open in
-`signoff/pending` (`runs/t34_top_route.rst`). That run read SIGNOFF FAIL
-because rows of `signoff/pending` under which it found nothing still stood
-and `runs/signoff.csv` still held t23's figures; both were brought to t34
-after it, and the run was not repeated. The last
+views (run t38, flow of e60e8c5 with the ECO stage of 0ae7dfb, read without
+its reroute as t38b) and taken through a whole `signoff run`
+(`runs/t38_top_tree.rst`), which read SIGNOFF FAIL on the VSS drop alone,
+with routing, slack, clocks and electrical open and DRC (on the 492 of 2,460
+windows that the deck samples), LVS, static IR on VDD and VDDS, levels and
+goals passing. Its tree is now built to the slices' registers:
+setup is met in every mode, hold misses by 6.1 ps at SS and 12.4 ps at FF
+(t34: 41.1 and 30.1 ps), one port register stands 60.2 ps from the mean
+(t34: 14, up to 82.6 ps), one clock pin has 68.4 ps of slew at TT and six
+pins are over the slew limit (t34: 10 and 28). One router short into slice
+3's obstruction and a VSS drop 0.005 points over 1.8% are new misses. Each
+stands in `signoff/pending`, the VSS drop since that run, which was not
+repeated.
+The last
 whole `make signoff` is still run m1 on b7c8749 (`runs/m1_make_signoff.rst`).
 Since then the RTL has six changes after the freeze, each for a setup path
 and each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
@@ -68,7 +73,7 @@ estimates.
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t34 and s13: reset (26 control outputs known) and scan shift (37 chains, 37,975 flops) pass; the power-down simulation keeps every top flop and output known and WQEs leave every slice after each power-up, but fails on 8 slice `scan_out` bits (chains 2 and 3 of each slice end on an issue-entry register whose synchronous reset acts only when its gated clock runs; t24 with s5v: 24 bits) | t34 with s13 |
-| timing across the slice boundary, flat | met, views within a few ps | hold met (worst +16.9 ps flat at slice 2's inputs); setup into slice 0's inputs -113.4 ps flat at SS where the views read +35.5 ps, and about 150 ps apart at every slice's inputs (t23: -271.5 ps into slice 3's `in_ret_qp`, views -46.9 ps) | own flat check on t34 with s13 |
+| timing across the slice boundary, flat | met, views within a few ps | setup -2.6 ps flat in `func_off` at SS (views +10.5 ps); into slice 0's inputs +48.6 ps flat against +99.2 ps in the views (t34: -113.4 against +35.5, traced to the views' missing slew limit); hold -27.4 ps flat at SS into slice 2's retire inputs (views +4.6 ps) | own flat check on t38b with s13 |
 
 <img src="runs/s13_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s13, worst 3.62 mV">
 <img src="runs/s13_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s13, worst 3.27 mV">
@@ -127,7 +132,8 @@ GDS (see above). The slice's stages have run to GDS, through
 have run to GDS with the slice's GDS merged, through `top-eco` and through
 `signoff run` (runs t23 and t34). `make handoff` writes the hand-off views of a
 run's databases into one folder with a manifest and reads each back in a
-fresh session (`runs/h1_handoff_and_power_x.rst`, on t24 and s5v), and
+fresh session (`runs/h1_handoff_and_power_x.rst`, on t24 and s5v; on t34
+and s13 every check passed, `runs/t38_top_tree.rst`), and
 `make ir-maps` draws each rail's drop from a sign-off run's voltage files.
 `make slice-eco` runs `flow/common/vt_swap.tcl` on the routed slice: cells on
 paths that miss setup go to their SLVT twins, which have the same outline and
@@ -135,8 +141,9 @@ pins, so no wire changes. The slice's sign-off and the top's views read the
 slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
 routed top, which adds the switched rail's joins and pins where the database
 predates them (`flow/wqf_top/eco_grid.tcl`) and can repair hold with delay
-cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`), and then
-the same Vt swap as the slice's (`make top-eco-setup`). The hold repair is
+cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`); with the
+repair off it routes again the nets of the router's last violations. It then
+runs the same Vt swap as the slice's (`make top-eco-setup`). The hold repair is
 off: on run t34 its router passes ended at 997 violations. The top's
 sign-off reads the top after that stage.
 
@@ -173,23 +180,24 @@ and reason. The main ones:
   which part at the clock root, so the 5% derates act on both whole branches
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree, not traced.
-* The top on s13's views is routed (run t34, `runs/t34_top_route.rst`): the
-  global route had no overflow after 23 rounds, its repair left setup at
-  +0.65 ps and hold at +10.0 ps on estimates, and the detailed route ended
-  with no violation. On the routed parasitics sign-off reads hold -41.1 ps at
-  SS on 11 endpoints (`hreq_ready` into the request arbiter, whose registers
-  the routed tree clocks about 56 ps after the ports' reference), setup met
-  except 2.1 ps in `func_off`, 28 pins over the slew limit at SS (slice 0's
-  scan outputs run 171 um along the 1.2 um strip between slice 0 and the
-  die's top edge), clock slew up to 144 ps at TT on 10 pins, and port
-  registers up to 82.6 ps from the mean arrival. The global router blocks M7
-  over every slice, since the slice's abstract obstructs M6 whole; a probe
-  that cut that obstruction to strips at the pin edges opened M7 there
-  (7.26 free tracks a gcell), not yet used in a run.
+* The top on s13's views is routed (run t38, `runs/t38_top_tree.rst`): the
+  global route had no overflow after 25 rounds and the detailed route ended
+  on one short (`cpl_data[1551]` into slice 3's M6 obstruction by its pin),
+  which the ECO stage's reroute could not clear (it stopped on a pin without
+  an access point, and its retry began at 1,358 violations). Sign-off reads
+  hold -6.1 ps at SS and -12.4 ps at FF in the request arbiter, port skew
+  60.2 ps on one register, clock slew 68.4 ps on one pin, six slew pins on
+  the nets along the strips above slice 0 and below slice 3, where no row
+  lies for a buffer, and VSS 1.8049% at the hub's corner under the notch.
+  The global router blocks M7 over every slice, since the slice's abstract
+  obstructs M6 whole; a probe that cut that obstruction to strips at the pin
+  edges opened M7 there (7.26 free tracks a gcell), not yet used in a run.
 * The top's register tree grows from twelve regional roots and two channel
-  feeders (t28: groups within 112 ps of each other at SS after the trim; t30:
-  625 to 748 ps, target 665 ps; t33 with feeders: 618 to 755 ps, target
-  663 ps), balanced on placement estimates only.
+  feeders. Late branches now move up past the tree builder's delay buffers,
+  and the target follows the slices (t38: groups from 528.0 to 656.8 ps at
+  SS, target 607.4 ps, on placement estimates). Slice 2's registers remain
+  49 ps after the target, and flat timing reads hold -27.4 ps into slice
+  2's retire inputs where the views read +4.6 ps.
 * The flat run of t34 with s13's netlists reads setup into the slices'
   inputs about 150 ps worse than the slice views do (-113.4 ps against
   +35.5 ps at slice 0 at SS). The cause is the views: `write_timing_model`
@@ -201,8 +209,10 @@ and reason. The main ones:
   views without the limit (`runs/t38_top_tree.rst`).
 * The routed hold repair put 217 delay cells into t34, got past a pin
   without an access point by its retry, and its eight router passes ended at
-  997 violations; it stays off. The ECO stage now ends with the slice's Vt
-  swap (78 cells on t34, setup -55.7 to -36.2 ps by the flow's reference).
+  997 violations; it stays off. The ECO stage ends with the slice's Vt
+  swap, which now also swaps the drivers of pins over the slew limit (t38:
+  64 cells, setup -50.0 to -19.3 ps by the flow's reference, 13 slew pins
+  to 6).
 * The final netlists of t34 and s13 pass the reset and scan shift
   simulations and fail the power-down simulation on 8 slice `scan_out`
   bits: chains 2 and 3 of each slice ended on an issue-entry register whose
