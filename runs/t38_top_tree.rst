@@ -272,9 +272,14 @@ sign-off's in every mode at every corner of both levels (tolerance 1 ps, was
          warning, worst setup and hold within 0.05 ps of sign-off's (tolerance 1.0 ps)
     PASS handoff_timing: wqf_slice from the hand-off views in 6 sessions (...): ... within 0.04 ps
 
-Not done in this record: a routed hand-off of t38, the own checks on t38
-(flat timing, routed floorplan, clock slew, goals), and the reset, scan shift
-and power-down simulations on t38's final netlist.
+On t38b's final netlist with s13's, the reset simulation passes (26 top and
+5 slice control outputs known), the scan shift simulation passes (37 chains,
+37,975 flops, slice chains read 0 with the clamps closed), and the power-down
+simulation fails on the same 8 slice ``scan_out`` bits as with t34, from
+s13's chain ends (no top flop or top output unknown).
+
+Not done in this record: a hand-off of t38, and every check on s14 after
+global route.
 
 Own checks on t38b with s13: ``check_routed.py`` passes (slice utilization
 55.1%, channels 11.48 to 11.93 um, notch 46.0% by 52.5% and 24.1% of the box,

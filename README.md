@@ -72,7 +72,7 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t34 and s13: reset (26 control outputs known) and scan shift (37 chains, 37,975 flops) pass; the power-down simulation keeps every top flop and output known and WQEs leave every slice after each power-up, but fails on 8 slice `scan_out` bits (chains 2 and 3 of each slice end on an issue-entry register whose synchronous reset acts only when its gated clock runs; t24 with s5v: 24 bits) | t34 with s13 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t38b and s13: reset (26 top and 5 slice control outputs known) and scan shift (37 chains, 37,975 flops) pass; the power-down simulation keeps every top flop and output known and WQEs leave every slice after each power-up, but fails on 8 slice `scan_out` bits from s13's chain ends; with s14's netlist after global route (chains ending on reset registers) and t34's final top netlist it passes | t38b with s13; t34 with s14 (global route) |
 | timing across the slice boundary, flat | met, views within a few ps | setup -2.6 ps flat in `func_off` at SS (views +10.5 ps); into slice 0's inputs +48.6 ps flat against +99.2 ps in the views (t34: -113.4 against +35.5, traced to the views' missing slew limit); hold -27.4 ps flat at SS into slice 2's retire inputs (views +4.6 ps) | own flat check on t38b with s13 |
 
 <img src="runs/s13_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s13, worst 3.62 mV">
