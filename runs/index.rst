@@ -489,7 +489,7 @@ named in the records, reduced for the repository with
    * - s14
      - ``wqf_slice``
      - 1d2514f, flow of 477f40f (no chain ends on a ``$_SDFFCE_`` register or on one behind a clock gate)
-     - global route (4 threads); its detailed route was stopped in its fourth pass to leave memory to t38's
+     - global route (4 threads); its detailed route (6 threads) was stopped once to leave memory to t38's route and killed once for want of memory beside t38's sign-off; not routed
      -
      -
      -

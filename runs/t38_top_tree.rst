@@ -134,7 +134,10 @@ global route) ends its chains on ``u_issue/pick_qp[2]``, ``credit_ok``,
 ``entry_free_select[18]`` and ``[10]``, ``error_select[11]``,
 ``ret_store_count[3]`` and ``u_prefetch/grant_qp[7]`` and ``[0]``. Its detailed
 route was stopped in its fourth pass to leave memory to t38's (the two take
-about 20 and 27 GB).
+about 20 and 27 GB), killed by the kernel for want of memory beside t38's
+whole sign-off run at 6 jobs, and started a third time after that run; it had
+reached 2,867 violations after its second pass when this record was written,
+and is not routed.
 
 The power-down simulation on t34's final top netlist and s14's netlist after
 global route (written from ``5_1_grt.odb``; not a final netlist) passes:
