@@ -416,6 +416,50 @@ proc raise_branches {floor slice_tree with_slices} {
   return $raised
 }
 
+# A slice's clock pin that hangs directly on the builder's delay buffers moves
+# up past them in the same way, while its registers stay at or after floor.
+# In run t38 slice 2's pin sat below five of them (delaybuf_36 to 40) with no
+# clock buffer between, so raise_branches, which moves buffers, left its
+# registers 49 ps after the target (656.7 against 607.4 ps), and the flat hold
+# into slice 2's retire inputs missed by 27.4 ps.
+proc raise_slice_pins {floor slice_tree} {
+  set raised 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "wqf_slice"} continue
+    set pin [$inst findITerm clk]
+    set moved 0
+    while {1} {
+      set late [expr {[iterm_arrival $pin] + $slice_tree}]
+      set feed [$pin getNet]
+      if {$feed eq "NULL"} {
+        error "balance_tree.tcl: [$inst getName]/clk has no clock net"
+      }
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} break
+      set step [expr {[iterm_arrival [$driver findITerm Y]] - [iterm_arrival [$driver findITerm A]]}]
+      if {$late - $step < $floor} break
+      $pin disconnect
+      $pin connect [[$driver findITerm A] getNet]
+      if {[llength [$feed getITerms]] == 1} {
+        remove_stage [$driver getName]
+      }
+      estimate_parasitics -placement
+      incr moved
+    }
+    if {$moved} {
+      incr raised
+      puts [format "balance_tree.tcl: %s/clk moved up past %d delay buffers, its registers at %.1f ps" [$inst getName] \
+        $moved [expr {[iterm_arrival $pin] + $slice_tree}]]
+    }
+  }
+  return $raised
+}
+
 proc slice_target {slice_tree offset} {
   set times {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -429,6 +473,8 @@ proc slice_target {slice_tree offset} {
 
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 1]
 puts "balance_tree.tcl: $raised late branches moved up, slices included"
+set raised [raise_slice_pins [expr {$target - $tolerance / 2}] $slice_tree]
+puts "balance_tree.tcl: $raised late slice pins moved up"
 set target [slice_target $slice_tree $target_offset]
 puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 0]

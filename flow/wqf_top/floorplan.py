@@ -578,12 +578,31 @@ def main():
     # controls beside the register port
     for index, where in sorted(slices.items()):
         bits = [f"scan_{kind}\\[{8 * index + bit}\\]" for kind in ("in", "out") for bit in range(8)]
-        if index == 3:
-            # below the channel left of slice 3, which stands on the core's
-            # bottom edge: under the slice no row is within the legalizer's
-            # reach of a port buffer (run t25, scan_out[29])
-            pins.append({"ports": bits, "edge": "horizontal_edge", "at": 0.0, "inward": 1,
-                         "from": where["x"] - 10.5, "to": where["x"] - 1.0})
+        if index in (0, 3):
+            # Slices 0 and 3 stand on the core's top and bottom edges with
+            # their scan pins on the die's edge, where no row lies within
+            # the legalizer's reach of a port buffer (run t25, scan_out[29]).
+            # Each chain's ports stand on that die edge just past the
+            # slice's end nearer its pins, where its clamp stands too
+            # (place_clamps.tcl puts a clamp beside the half of the edge that
+            # holds its pin): run t38 had all of them at one end, so that the
+            # chains of the far half ran 168 um along the 1.2 um strip
+            # between the slice and the die's edge, where no buffer fits, and
+            # reached 416 ps of slew.
+            at = height if where["orient"] == "MX" else 0.0
+            halves = {False: [], True: []}
+            for bit in range(8):
+                sides_of_bit = {0.5 * (slice_pins[f"scan_{kind}[{bit}]"][1][0] + slice_pins[f"scan_{kind}[{bit}]"][1][2])
+                                > 0.5 * slice_w for kind in ("in", "out")}
+                if len(sides_of_bit) != 1:
+                    sys.exit(f"floorplan.py: the slice's scan_in[{bit}] and scan_out[{bit}] lie in different halves of its edge")
+                halves[sides_of_bit.pop()] += [f"scan_{kind}\\[{8 * index + bit}\\]" for kind in ("in", "out")]
+            spans = {False: (where["x"] - CHANNEL_MOUTH, where["x"] - 1.0),
+                     True: (where["x"] + slice_w + 1.0, where["x"] + slice_w + CHANNEL_MOUTH)}
+            for right, ports in halves.items():
+                if ports:
+                    pins.append({"ports": ports, "edge": "horizontal_edge", "at": at, "inward": 1 if at == 0.0 else -1,
+                                 "from": spans[right][0], "to": spans[right][1]})
             continue
         # The slice's scan pins lie on its bottom edge (top edge in MX), so the
         # ports stand beside that edge. Where the WQE ports hold that stretch
@@ -608,7 +627,7 @@ def main():
     # slice 3, where the top has no horizontal layer (run t25).
     right_x = slices[3]["x"] + slice_w
     pins.append({"ports": ["scan_in\\[35\\]", "scan_out\\[35\\]"], "edge": "horizontal_edge", "at": 0.0,
-                 "inward": 1, "from": right_x + 2.0, "to": width - m})
+                 "inward": 1, "from": right_x + CHANNEL_MOUTH + 1.0, "to": width - m})
     pins.append({"ports": ["scan_*"], "edge": "horizontal_edge", "at": 0.0, "inward": 1,
                  "from": column_x + 0.5 * slice_w - 12.0, "to": column_x + 2.0})
 
