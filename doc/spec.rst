@@ -787,8 +787,12 @@ in the bottom band.
 
 The top's tree is built to a latency target after the tree builder has run.
 Branches that arrive late move up past the builder's delay buffers, slice
-pins included, and the target is then the mean register arrival of the four
-slices plus 10 ps. Early groups get BUFx4 stages until they lie within 10 ps
+pins included, whether a clock buffer stands between them or not (in run t38
+slice 2's pin hung directly on five of them, and its registers stayed 49 ps
+after the target), and the target is then the mean register arrival of the
+four slices plus 10 ps. Before that, registers more than 45 µm from their
+leaf buffer get a BUFx8 of their own, placed halfway between the leaf and
+them, so that neither net carries the whole wire. Early groups get BUFx4 stages until they lie within 10 ps
 of it. The completion input registers behind ``u_cpl_router/u_input_gate``
 are placed 25 ps before the target, which eases hold on their 512 inputs and
 keeps them inside the 50 ps port window about the mean arrival of the top's
@@ -1138,7 +1142,13 @@ pin of its own in the slice (the slice number in ``wqe_qpn`` and ``ret_qpn``,
 ran along the band for up to the whole span between B's pin and its port,
 across B's own bus (run t29). The request port, the clock and the reset
 stand on the hub's top edge left of the completions, where their wires turn
-into the hub and none runs in the notch band.
+into the hub and none runs in the notch band. A and D stand on the core's top
+and bottom edges with their scan pins facing the die's edge across a strip of
+about 1.1 µm that holds no row, so each chain's two ports stand on that die
+edge just past the end of the slice nearer the chain's pins, where its
+clamp stands too. In run t38 all of A's ports stood at one end, and the chains
+of the far half ran 168 µm along that strip, where no buffer fits, to 416 ps
+of slew.
 
 .. list-table::
    :header-rows: 1
@@ -1165,9 +1175,10 @@ into the hub and none runs in the notch band.
      - 0.9
      - x 104.9 to 196.7
    * - ``scan_*`` of a slice (16)
-     - left, bottom for D
+     - left for B and C, top for A, bottom for D
      - 0.8
-     - 20 µm by the slice, clear of the ``wqe_*`` span
+     - B, C: 20 µm by the slice, clear of the ``wqe_*`` span; A, D: two
+       groups of 8, 1 to 10.5 µm past each end of the slice
    * - top chains and test controls (13)
      - bottom
      - 0.2

@@ -10,7 +10,15 @@
 # branch of the tree are left as built: a buffer ahead of them would delay their
 # whole group (the first trial of run s12 buffered 30 sinks, most of them the
 # tree's own buffers on its upper nets).
-proc clock_far_sinks { limit master } {
+# With at = middle the buffer stands halfway between the driver and the
+# group's middle instead, so that neither the driver's net nor the buffer's
+# carries the whole wire: in run t38 the top's clock_far_1 stood at its
+# register 93 um from the leaf buffer, and rst_wqe_merge_n, tapped from that
+# wire 44 um from the driver, read 68.4 ps of clock slew at TT.
+proc clock_far_sinks { limit master {at group} } {
+  if { $at ni {group middle} } {
+    error "clock_far_sinks: at must be group or middle, not $at"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $master]
@@ -84,7 +92,13 @@ proc clock_far_sinks { limit master } {
         $iterm disconnect
         $iterm connect $new_net
       }
-      $buffer setLocation [expr { round($sx / double($n)) }] [expr { round($sy / double($n)) }]
+      set bx [expr { round($sx / double($n)) }]
+      set by [expr { round($sy / double($n)) }]
+      if { $at eq "middle" } {
+        set bx [expr { round(($bx + $dx) / 2.0) }]
+        set by [expr { round(($by + $dy) / 2.0) }]
+      }
+      $buffer setLocation $bx $by
       $buffer setPlacementStatus PLACED
       puts "clock_far_sinks: [$net getName]: $n sinks from [format %.1f [expr { (abs($fx - $dx) + abs($fy - $dy)) / double($dbu) }]] um behind clock_far_$inserted"
       incr inserted

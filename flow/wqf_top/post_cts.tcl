@@ -7,9 +7,11 @@ set ::clock_early_gates {u_cpl_router/u_input_gate/u_icg}
 # trim, which then levels them with the rest. In run t34 the slice reset
 # registers slice_rst_n[0] and [1] hung 91 and 111 um from their leaves' BUFx8
 # in the left band, and the wire gave 144 ps of clock slew at TT (limit 60).
-# The limit is the slice's (45 um, leaves clustered within 30 um).
+# The limit is the slice's (45 um, leaves clustered within 30 um). The buffer
+# stands halfway to its registers (run t38: rst_wqe_merge_n read 68.4 ps on
+# the wire to a far buffer placed at its register).
 source $::env(FLOW_COMMON_DIR)/clock_far_sinks.tcl
-clock_far_sinks 45 BUFx8_ASAP7_75t_L
+clock_far_sinks 45 BUFx8_ASAP7_75t_L middle
 source [file join [file dirname [info script]] balance_tree.tcl]
 
 # tag RAM clocks on the register tree
