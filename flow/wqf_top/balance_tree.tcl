@@ -421,11 +421,27 @@ proc raise_branches {floor slice_tree with_slices} {
 # In run t38 slice 2's pin sat below five of them (delaybuf_36 to 40) with no
 # clock buffer between, so raise_branches, which moves buffers, left its
 # registers 49 ps after the target (656.7 against 607.4 ps), and the flat hold
-# into slice 2's retire inputs missed by 27.4 ps.
-proc raise_slice_pins {floor slice_tree} {
+# into slice 2's retire inputs missed by 27.4 ps. The floor is the latest of
+# the other slices' registers less half the tolerance, since the target then
+# follows the slices: in run t39's tree stage a floor from the first target,
+# which the late slice had raised, kept slice 2 at 628.0 ps against the
+# others' 542.5 to 582.6 ps, one delay buffer of 40.4 ps from 587.6 ps.
+proc raise_slice_pins {tolerance slice_tree} {
   set raised 0
+  set slices {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "wqf_slice"} continue
+    if {[[$inst getMaster] getName] eq "wqf_slice"} {
+      lappend slices $inst
+    }
+  }
+  foreach inst $slices {
+    set others {}
+    foreach other $slices {
+      if {$other ne $inst} {
+        lappend others [expr {[iterm_arrival [$other findITerm clk]] + $slice_tree}]
+      }
+    }
+    set floor [expr {[tcl::mathfunc::max {*}$others] - $tolerance / 2}]
     set pin [$inst findITerm clk]
     set moved 0
     while {1} {
@@ -473,7 +489,7 @@ proc slice_target {slice_tree offset} {
 
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 1]
 puts "balance_tree.tcl: $raised late branches moved up, slices included"
-set raised [raise_slice_pins [expr {$target - $tolerance / 2}] $slice_tree]
+set raised [raise_slice_pins $tolerance $slice_tree]
 puts "balance_tree.tcl: $raised late slice pins moved up"
 set target [slice_target $slice_tree $target_offset]
 puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
