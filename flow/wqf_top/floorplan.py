@@ -20,14 +20,6 @@ CHANNEL_STRAP_CLEARANCE = 0.5
 SITE_X = 0.054
 ROW_Y = 0.27
 CORE_MARGIN = 1.08
-# rows between slice 0 and the die's top edge, and between slice 3 and its
-# bottom edge: each slice's scan pins face that edge, and the nets along it
-# (a chain's wire from its pin to the clamp beside the slice, the scan_mode
-# gate's net that joins the two port groups past the slice's ends) need
-# buffers there. With the slices on the core's edge the strip was 1.1 um with
-# no row: run t38 read 416 ps of slew on a scan output along it, and run t39's
-# global route 329 ps on the scan_mode net after its ports moved.
-EDGE_ROWS = 8
 ROUTER_ADJUSTMENT = 0.25
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CELL_LAYERS = ["M2", "M3"]
@@ -454,10 +446,9 @@ def main():
     # bottom band: slice 3's WQE bus runs across it over the register port's rows,
     # and slice 2 stands high enough for three quarters of its host pins to face
     # the hub; the rest climb the channel beside slice 3
-    edge_rows = EDGE_ROWS * ROW_Y
-    right_y, _ = snap_macro(tracks, m + edge_rows, slice_h, slice_pins, PLACEMENT[3][2], "y")
+    right_y, _ = snap_macro(tracks, m, slice_h, slice_pins, PLACEMENT[3][2], "y")
     bottom_for_wires = wqe_wires / supply["horizontal_over_cells"] + regs_area / (slice_w * BAND_UTILIZATION)
-    bottom_for_pins = slice_h + right_y - sides["host"]["channel_share"]
+    bottom_for_pins = slice_h + m - sides["host"]["channel_share"]
     bottom = max(bottom_for_wires, bottom_for_pins)
 
     # the column, each slice aimed a little low, so that snapping up to the
@@ -469,7 +460,7 @@ def main():
         y = bottom if below is None else below + slice_h + CHANNEL - 0.128
         ys[index] = snap_macro(tracks, y, slice_h, slice_pins, orient, "y")
         below = ys[index][0]
-    height = round(up(below + slice_h + edge_rows + m, ROW_Y), 3)
+    height = round(up(below + slice_h + m, ROW_Y), 3)
 
     # width: the widest box that the aspect allows, one point inside its limit;
     # the notch's side then sets where the notch starts, and the left band gets
