@@ -120,6 +120,8 @@ TOP_HOLD_ECO_MARGIN ?= 10
 # past that pin, but its eight router passes over 217 new or moved cells ended
 # at 997 violations, most by the new cells in the hub and the left band.
 TOP_HOLD_ECO_REPAIR ?= 0
+# router passes of the stage; the router stops early once no violation is left
+TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 20
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
   PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 "DONT_USE_CELLS=$(TOP_DONT_USE)" "TOP_RTL=$(TOP_RTL)" \
@@ -134,6 +136,7 @@ top-eco:
 	if test -f $(TOP_REPORTS)/5_route_drc.rpt; then cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/6_eco_in_drc.rpt; fi
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
+	  HOLD_ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ECO_ROUTE_ITERATIONS) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
 	$(MAKE) --no-print-directory top-eco-setup
 
