@@ -496,6 +496,22 @@ puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 0]
 puts "balance_tree.tcl: $raised late branches without a slice moved up"
 
+# A group that no raise could bring to the target sets it: the trim only
+# delays, so the target then lies at that group, less half the tolerance, and
+# the slices and every other group are delayed up to it. In run t40's first
+# tree stage the first pass moved the branch above slice 3 past five delay
+# buffers, the slices' mean fell to 569 ps, and the WQE merge's skid
+# registers, behind their entry gates with no delay buffer above, stayed at
+# 647 to 649 ps, 70 ps after the target of 579.4 ps and outside the port
+# window. The target moves at most max_lift after the slices'.
+set max_lift 80.0
+set latest [group_below max [clock_tree $root] $slice_tree]
+if {$latest - $tolerance / 2 > $target} {
+  set lifted [expr {min($latest - $tolerance / 2, $target + $max_lift)}]
+  puts [format "balance_tree.tcl: latest group at %.1f ps, target moved from %.1f to %.1f ps" $latest $target $lifted]
+  set target $lifted
+}
+
 # The trim leaves the early gates' registers alone, so a raise above them can
 # bring them further ahead than early_by (run t37's first tree stage: the
 # completion input registers 53 ps before the mean). They are delayed to
