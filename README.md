@@ -49,13 +49,13 @@ estimates.
 |---|---|---|---|
 | WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, signoff run of s5 |
 | poll completion to host request, far slice | at most 13 cycles | 12 (10 before the slice's reset was registered at its pin) | bench `latency`, `make sim` at 3b929e1 |
-| slice setup WNS at SS, routed | 0 | +9.5 ps after the Vt swap of 50 cells (routed -3.5 ps); TT +246.5 ps, FF +321.1 ps (s11: +9.8 ps only with clock buffers swapped) | s13 sign-off |
-| slice hold WNS, routed | 0 | +14.7 ps at SS, +11.1 ps at TT, +5.0 ps at FF, the same in `shift` (s11: -4.9 ps at SS, -7.1 ps at FF in `shift`) | s13 sign-off |
-| slice setup in `shift` | 0 | +6.49 ns at SS | s13 sign-off |
-| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s13 sign-off |
-| slice static IR drop | within 0.6% (the slice's share) | VDD 0.52% (3.6 mV), VSS 0.47% (3.3 mV), both at (128, 81) um by a cache SRAM; maps below | s13 sign-off |
-| slice slew and clock slew | within limits | no pin over 320 ps (worst 294.3 ps at SS); clock slew 45.5 ps at TT (limit 60); port registers within 25.3 ps of the mean at SS (limit 50) | s13 sign-off |
-| slice utilization | 54% | 55.1% routed (s11: 56.1%); 4,552 hold cells routed (s11: 6,651) | s13 |
+| slice setup WNS at SS, routed | 0 | +11.4 ps after the Vt swap of 82 cells (routed +3.1 ps on the flow's estimate); TT +240.1 ps, FF +293.7 ps (s13: +9.5 ps) | s14 sign-off |
+| slice hold WNS, routed | 0 | +14.3 ps at SS, +11.8 ps at TT, +5.7 ps at FF, the same in `shift` (s13: +14.7, +11.1, +5.0 ps) | s14 sign-off |
+| slice setup in `shift` | 0 | +6.46 ns at SS | s14 sign-off |
+| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s14 sign-off |
+| slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 sign-off |
+| slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 sign-off |
+| slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 sign-off |
 | top setup WNS in `func` | 0 | met in every mode at every corner, +10.5 ps at SS, after 64 cells swapped to SLVT on the routed database (t34: -2.1 ps in `func_off`) | t38 sign-off |
 | top hold WNS in `func` | 0 | SS -6.1 ps (2 endpoints, `hreq_ready` into the request arbiter's grant register), TT -5.2 ps, FF -12.4 ps (46 endpoints, -0.10 ns in all, scan inputs inside the arbiter); t34: -41.1, -36.5, -30.1 ps; the routed hold repair is not applied | t38 sign-off |
 | top global route | no overflow | 0 overflow after 25 extra rounds (t34: 23) | t38 |
@@ -75,10 +75,10 @@ estimates.
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t38b and s13: reset (26 top and 5 slice control outputs known) and scan shift (37 chains, 37,975 flops) pass; the power-down simulation keeps every top flop and output known and WQEs leave every slice after each power-up, but fails on 8 slice `scan_out` bits from s13's chain ends; with s14's netlist after global route (chains ending on reset registers) and t34's final top netlist it passes | t38b with s13; t34 with s14 (global route) |
 | timing across the slice boundary, flat | met, views within a few ps | setup -2.6 ps flat in `func_off` at SS (views +10.5 ps); into slice 0's inputs +48.6 ps flat against +99.2 ps in the views (t34: -113.4 against +35.5, traced to the views' missing slew limit); hold -27.4 ps flat at SS into slice 2's retire inputs (views +4.6 ps) | own flat check on t38b with s13 |
 
-<img src="runs/s13_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s13, worst 3.62 mV">
-<img src="runs/s13_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s13, worst 3.27 mV">
+<img src="runs/s14_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s14, worst 2.84 mV">
+<img src="runs/s14_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s14, worst 3.21 mV">
 
-Static drop of the slice in sign-off run s13 (VDD left, VSS right), drawn by
+Static drop of the slice in sign-off run s14 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
 voltage files at the workload's power.
 
