@@ -105,6 +105,40 @@ proc group_below {pick tree slice_tree} {
   return [expr {[llength $found] ? [tcl::mathfunc::$pick {*}$found] : ""}]
 }
 
+# the mean arrival of every register below a node, in ps
+proc register_mean {tree} {
+  set times {}
+  set stack [list $tree]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] registers slices children
+    set stack [lrange $stack 0 end-1]
+    foreach iterm $registers {
+      lappend times [iterm_arrival $iterm]
+    }
+    foreach child $children {
+      lappend stack [lindex $child 1]
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
+}
+
+# the earliest slice registers below a node (pin arrival and the slice's own
+# tree), in ps, or "" with no slice below
+proc slice_below {tree slice_tree} {
+  lassign $tree registers slices children
+  set found {}
+  foreach iterm $slices {
+    lappend found [expr {[iterm_arrival $iterm] + $slice_tree}]
+  }
+  foreach child $children {
+    set time [slice_below [lindex $child 1] $slice_tree]
+    if {$time ne ""} {
+      lappend found $time
+    }
+  }
+  return [expr {[llength $found] ? [tcl::mathfunc::min {*}$found] : ""}]
+}
+
 proc add_stages {sinks count location} {
   set block [ord::get_db_block]
   set chain {}
@@ -317,6 +351,12 @@ proc raise_gate {gate floor slice_tree} {
     if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} break
     set step [expr {[iterm_arrival [$driver findITerm Y]] - [iterm_arrival [$driver findITerm A]]}]
     if {$late - $step < $floor} break
+    # Slices below stay at or after the floor too: in run t40's first tree
+    # stage the branch above slice 3 moved past five delay buffers on its
+    # latest group, which took slice 3 to 503.2 ps, 76 ps before the others'
+    # mean, and the target, which follows the slices, with it.
+    set earliest_slice [slice_below $below $slice_tree]
+    if {$earliest_slice ne "" && $earliest_slice - $step < $floor} break
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     if {[llength [$feed getITerms]] == 1} {
@@ -496,22 +536,6 @@ puts [format "balance_tree.tcl: target %.1f ps after the first pass" $target]
 set raised [raise_branches [expr {$target - $tolerance / 2}] $slice_tree 0]
 puts "balance_tree.tcl: $raised late branches without a slice moved up"
 
-# A group that no raise could bring to the target sets it: the trim only
-# delays, so the target then lies at that group, less half the tolerance, and
-# the slices and every other group are delayed up to it. In run t40's first
-# tree stage the first pass moved the branch above slice 3 past five delay
-# buffers, the slices' mean fell to 569 ps, and the WQE merge's skid
-# registers, behind their entry gates with no delay buffer above, stayed at
-# 647 to 649 ps, 70 ps after the target of 579.4 ps and outside the port
-# window. The target moves at most max_lift after the slices'.
-set max_lift 80.0
-set latest [group_below max [clock_tree $root] $slice_tree]
-if {$latest - $tolerance / 2 > $target} {
-  set lifted [expr {min($latest - $tolerance / 2, $target + $max_lift)}]
-  puts [format "balance_tree.tcl: latest group at %.1f ps, target moved from %.1f to %.1f ps" $latest $target $lifted]
-  set target $lifted
-}
-
 # The trim leaves the early gates' registers alone, so a raise above them can
 # bring them further ahead than early_by (run t37's first tree stage: the
 # completion input registers 53 ps before the mean). They are delayed to
@@ -521,15 +545,18 @@ foreach name $::clock_early_gates {
   set gate [$block findInst $name]
   set out [output_net $gate]
   if {$out eq "NULL"} continue
-  set late [group_below max [clock_tree $out] $slice_tree]
+  # by the mean of its registers: in run t40's first tree stage one register
+  # behind a far-sink buffer stood 56 ps after the other 511, and the latest
+  # group put the bulk 89 ps before the target
+  set late [register_mean [clock_tree $out]]
   if {$late eq ""} continue
   set count [expr {int(($target - $early_by - $late) / $::clock_trim_stage + 0.5)}]
   if {$count >= 1} {
     add_stages [list [clock_input $gate]] $count [$gate getLocation]
     estimate_parasitics -placement
   }
-  puts [format "balance_tree.tcl: %s with %d stages ahead, its registers at %.1f ps (from %.1f ps)" $name \
-    [expr {max($count, 0)}] [group_below max [clock_tree $out] $slice_tree] $late]
+  puts [format "balance_tree.tcl: %s with %d stages ahead, its registers at %.1f ps on average, the latest group at %.1f ps (from %.1f ps)" $name \
+    [expr {max($count, 0)}] [register_mean [clock_tree $out]] [group_below max [clock_tree $out] $slice_tree] $late]
 }
 
 for {set round 1} {$round <= 5} {incr round} {
