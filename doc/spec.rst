@@ -789,15 +789,21 @@ The top's tree is built to a latency target after the tree builder has run.
 Branches that arrive late move up past the builder's delay buffers, slice
 pins included, whether a clock buffer stands between them or not (in run t38
 slice 2's pin hung directly on five of them, and its registers stayed 49 ps
-after the target), and the target is then the mean register arrival of the
-four slices plus 10 ps. Before that, registers more than 45 µm from their
-leaf buffer get a BUFx8 of their own, placed halfway between the leaf and
-them, so that neither net carries the whole wire. Early groups get BUFx4 stages until they lie within 10 ps
-of it. The completion input registers behind ``u_cpl_router/u_input_gate``
-are placed 25 ps before the target, which eases hold on their 512 inputs and
-keeps them inside the 50 ps port window about the mean arrival of the top's
-registers. On run t38 every port register but one lay within 50 ps of that
-mean at SS (the worst 60.2 ps). The register port is the only crossing between the two
+after the target), as long as the branch's latest group and every slice below
+it stay at or after a floor half the tolerance before the target (in run t40's
+first tree stage a branch moved on its latest group alone took slice 3 76 ps
+before the other slices, and the target with it). A slice pin's floor is the
+latest of the other slices less half the tolerance. The target is then the
+mean register arrival of the four slices plus 10 ps. Before that, registers
+more than 45 µm from their leaf buffer get a BUFx8 of their own, placed
+halfway between the leaf and them, so that neither net carries the whole
+wire. Early groups get BUFx4 stages until they lie within 10 ps of it. The
+completion input registers behind ``u_cpl_router/u_input_gate`` are placed,
+by their mean arrival, 25 ps before the target, which eases hold on their 512
+inputs and keeps them inside the 50 ps port window about the mean arrival of
+the top's registers; stages ahead of the gate can only delay them. On run t38
+every port register but one lay within 50 ps of that mean at SS (the worst
+60.2 ps). The register port is the only crossing between the two
 clocks (see Register port).
 
 Each reset pin enters a ``wqf_reset_sync`` in the domain it resets. Its two
