@@ -489,14 +489,36 @@ named in the records, reduced for the repository with
    * - s14
      - ``wqf_slice``
      - 1d2514f, flow of 477f40f (no chain ends on a ``$_SDFFCE_`` register or on one behind a clock gate)
-     - global route (4 threads); its detailed route (6 threads) was stopped once to leave memory to t38's route and killed once for want of memory beside t38's sign-off; not routed
+     - routed (6 threads, 4,321 s, alone), GDS, Vt swap of 82 cells, whole recorded sign-off run: SIGNOFF PASS
+     - +3.1 routed (flow's estimate), +11.4 after the swap; sign-off +11.4 at SS
+     - 0
+     - sign-off +14.3 (SS), +5.7 (FF)
+     - 0
+     - 0 router violations after 18,947 at the first pass
+     - 163.6 um square, 54.9% by sign-off's count
+     - power-down simulation on its final netlist with t38b's final top netlist passes
+   * - t39
+     - ``wqf_top``
+     - as t29, flow of fd626cc (scan ports of slices 0 and 3 at the slices' ends, slice pins raised past delay buffers), s13's views written again with their slew limit
+     - global route (8 threads)
+     - +3.87 at global route
+     - 0
+     - +10 margin met at global route, 561 hold cells (t38: 718)
+     - 0
+     - not routed
+     - as t25
+     - 5 pins over the slew limit at global route, worst 328.8 ps, the ``scan_mode`` net along the strips by slices 0 and 3; slice 2's registers 628.0 ps against 542.5 to 582.6
+   * - t39b
+     - ``wqf_top``
+     - as t39, flow of ead7119 (8 rows between slices 0 and 3 and the die's edges)
+     - floorplan: the grid script stopped on the strips' M7 (PDN-0179)
      -
      -
      -
      -
-     - 2,260 after the third pass; not routed
-     - as s13
-     - power-down simulation on its global-route netlist with t34's final top netlist passes
+     -
+     - 406.2 x 600.2 um box
+     - taken back (85d26a4)
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -520,4 +542,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, s14, the views' slew limit, the hand-off on t34).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off).
