@@ -519,6 +519,17 @@ named in the records, reduced for the repository with
      -
      - 406.2 x 600.2 um box
      - taken back (85d26a4)
+   * - t40
+     - ``wqf_top``
+     - as t29, flow of 815e6db (tree: slices kept at the floor in raises, completion gate by its registers' mean; far-sink buffers halfway; scan ports at the slices' ends), ECO stage of 885593e (Vt swap, nothing routed again), s14's views
+     - routed, GDS, whole recorded sign-off run: SIGNOFF FAIL on the routing and IR pending rows, whose checks pass; slack, clocks and electrical open; DRC, LVS, IR, routing, levels and goals pass
+     - +1.33 at global route; -77.6 routed (flow's reference), +13.3 after 106 cells swapped; sign-off -0.2 (func), -6.2 (func_off) at SS
+     - 0 at global route
+     - +9.3 at global route (11 hold cells); sign-off -14.9 (SS), -13.7 (FF), 5 to 7 endpoints
+     - 0
+     - 0 router violations (4,448 s)
+     - as t25
+     - port skew 71.9 ps on 1 register, clock slew within the limit, 3 slew pins (worst 332.6 ps), VSS 1.73%
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)

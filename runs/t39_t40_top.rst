@@ -143,3 +143,17 @@ routed database after its swap, one session a corner), on the flow of
 On the last tree database only three groups lie outside 590 to 645 ps: six
 registers of slice 2's WQE buffer at 557.9 ps, nine clamp registers at 569.4
 ps and the one completion register behind its far-sink buffer at 657.7 ps.
+
+t40's global route (flow of 815e6db, 8 threads): 0 overflow, setup +1.3 ps,
+hold +9.3 ps against the 10 ps margin with 11 hold cells (the tree stage's
+repair had placed the rest), 306 buffers on 173 nets from the slew repair, and
+the same 5 pins over the slew limit as t39 along the strips (worst 328.8 ps).
+Detailed routing (10 threads, ``make top-final``) took 4,448 s and ended with
+no violation (t38: one short after 12 passes), from 25,475 after the first
+pass. The flow's final report read setup -77.6 ps (TNS -199.3 ns) and hold
+-26.1 ps; the ECO stage (``make top-eco``, the router's report empty, so no
+net was routed again) swapped 106 cells to SLVT, 103 for setup and 4 drivers
+of pins over the slew limit (8 pins before, 3 after on the flow's estimate),
+which took setup to +13.3 ps. Its hold stays -26.1 ps: ``hreq_ready`` into
+``u_req_arb/grant[3]``, whose clock runs through the channel branch and four
+of the builder's delay buffers above ``clkbuf_regs_1_clk``.
