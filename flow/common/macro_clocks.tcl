@@ -51,6 +51,7 @@ proc detach_macro_clocks { masters pin } {
 # leaf buffers below a net: buffers that drive register clock pins
 proc macro_clock_leaves { net } {
   set leaves {}
+  set trims {}
   set pending [list $net]
   set seen {}
   while { [llength $pending] > 0 } {
@@ -75,11 +76,19 @@ proc macro_clock_leaves { net } {
         }
       }
     }
+    # A trim stage of the top's tree (balance_tree.tcl, a BUFx4) is a leaf
+    # only where no other is: the macro's buffer takes its leaf's master, and
+    # in run t40 one beside clock_trim_203 was a BUFx4 whose tag RAM clock
+    # pins read 82.0 ps of slew at TT (limit 60).
     if { $drives_registers && $driver != "NULL" && [macro_clock_is_buffer [$driver getInst]] } {
-      lappend leaves [$driver getInst]
+      if { [string match clock_trim_* [[$driver getInst] getName]] } {
+        lappend trims [$driver getInst]
+      } else {
+        lappend leaves [$driver getInst]
+      }
     }
   }
-  return $leaves
+  return [expr { [llength $leaves] ? $leaves : $trims }]
 }
 
 proc attach_macro_clocks { } {
