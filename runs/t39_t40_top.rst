@@ -157,3 +157,92 @@ of pins over the slew limit (8 pins before, 3 after on the flow's estimate),
 which took setup to +13.3 ps. Its hold stays -26.1 ps: ``hreq_ready`` into
 ``u_req_arb/grant[3]``, whose clock runs through the channel branch and four
 of the builder's delay buffers above ``clkbuf_regs_1_clk``.
+
+t40 at sign-off
+---------------
+
+The whole sign-off run of t40 (``signoff run signoff/wqf_top.toml --record -j
+10`` from a clone of 48c9005, ``build/signoff/t40``; s14's views and GDS;
+2,481 s for DRC, the longest check) reads:
+
+::
+
+    SIGNOFF FAIL wqf_top (not signed off): 23 passed; failed: routing, ir; open: slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Routing and IR fail only on their pending rows, which that run still held
+from t38b: every routing item passes (no open, short or rule violation) and
+the drop passes on every rail, so the rows were taken out after it (df23623).
+DRC passes (298,873 markers, all in rules that stock blocks break too), as do
+LVS, levels (s14's run says PASS on the same GDS and RTL), goals, the bench,
+mutants and the gate-level simulation. A first start of this run, at 04:42,
+stopped on a full disk (``close for final.def failed``); old build folders
+were removed and the run started again from the beginning.
+
+.. list-table:: t38b against t40 at sign-off
+   :header-rows: 1
+
+   * - figure
+     - t38b (s13's views)
+     - t40 (s14's views)
+   * - setup at SS
+     - met, +10.5 ps
+     - -0.2 ps in ``func`` (1 endpoint), -6.2 ps in ``func_off`` (3), from
+       ``wqe_ready`` into the WQE merge's group select
+   * - hold at SS, TT, FF
+     - -6.1, -5.2, -12.4 ps (up to 46 endpoints)
+     - -14.9, -12.9, -13.7 ps (5 to 7 endpoints), worst
+       ``u_cpl_router/tag_clear_tag[3]`` into ``u_req_arb/priority_mask[3]``'s
+       scan input
+   * - port registers from the mean at SS (limit 50 ps)
+     - 60.2 ps, 1 register
+     - 71.9 ps, 1 register, the same ``u_req_arb/req_credit[0]``
+   * - clock slew at TT (limit 60 ps)
+     - 68.4 ps on ``rst_wqe_merge_n``
+     - within the limit (50.1 ps)
+   * - pins over the slew limit at SS
+     - 6, worst 416 ps along the strip above slice 0
+     - 3, worst 332.6 ps in the WQE merge
+   * - router violations
+     - 1 short
+     - 0
+   * - static drop VDD, VDDS, VSS (limit 1.8%)
+     - 1.34%, 0.86%, 1.8049%
+     - 1.51%, 0.86%, 1.73%
+   * - power, wire length
+     - 207.7 mW, 1,362,170 um
+     - 207.4 mW, 1,353,659 um
+
+The clock slew at ``rst_wqe_merge_n`` went with the far-sink buffer placed
+halfway (aec5e8a), and the VSS drop at the hub's corner fell to 1.73% (12.1
+mV at ``wire9190``), 0.07 points inside the limit, without a change to the
+grid or the bumps. The request arbiter's port register and hold misses stay
+where t38b had them: its clock runs through the channel branch and four of
+the builder's delay buffers, which no raise removed, and the routed hold
+repair is still off.
+
+Own checks on t40 with s14 (``make own-checks`` with ``OWN_WORK=build/own40``,
+2 threads, beside the sign-off run):
+
+* ``check_routed.py`` passes: slice utilization 54.9%, channels 11.48 to
+  11.93 um, notch 46.0% by 52.5% and 24.1% of the box, every port on its
+  edge, SLVT 12.9% at the top and 18.6% in the block.
+* Flat timing fails. Setup -24.9 ps in ``func`` and -29.4 ps in ``func_off``
+  at SS on ``wqe_ready`` into the WQE merge's group select (views -0.2 and
+  -4.2 ps on the same path); hold -15.3 ps at SS and -14.0 ps at FF on
+  ``u_cpl_router/tag_clear_tag[3]`` into ``u_req_arb/priority_mask[3]``'s
+  scan input (views -14.9 and -13.7 ps). Across the slice boundaries the
+  worst flat hold is +13.5 ps at slice 0's inputs (views +44.1 ps). The
+  worst paths are the top's own, so flat and views differ there only by the
+  reference of the port budgets.
+* The clock slew check fails on two pins: the clock pins of the tag RAM
+  ``u_tag_table/u_ram_low`` read 82.0 and 81.8 ps at TT (limit 60). Its
+  clock buffer took the master of the nearest leaf, which was a trim stage
+  (BUFx4, ``clock_trim_203``); sign-off's own clock slew check, which reads
+  50.1 ps, does not count the RAM's pins. The leaf choice is changed for
+  the next run (4db6303), which has not run yet.
+* The reset simulation passes (26 control outputs of the top known in every
+  cycle after reset), and so does the power-down simulation on the final
+  netlists of t40 and s14: 9,221 top flops, 678 top output bits and 2,604
+  slice output bits at their clamps stay known in 13 cases over 22,253
+  cycles, and WQEs leave every slice after each power-up.
