@@ -245,4 +245,7 @@ Own checks on t40 with s14 (``make own-checks`` with ``OWN_WORK=build/own40``,
   cycle after reset), and so does the power-down simulation on the final
   netlists of t40 and s14: 9,221 top flops, 678 top output bits and 2,604
   slice output bits at their clamps stay known in 13 cases over 22,253
-  cycles, and WQEs leave every slice after each power-up.
+  cycles, and WQEs leave every slice after each power-up. The scan shift
+  simulation passes too (37 chains, 37,975 flops, 1,390 s; the slice chains
+  read 0 with the clamps closed). Own checks in all: 5 passed, 2 failed
+  (flat timing, clock slew).

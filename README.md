@@ -71,7 +71,7 @@ estimates.
 | channels between slices | at most 12 um | 11.9, 11.9 and 11.5 um | floorplan of t25 |
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t40 and s14: reset (26 top control outputs known), scan shift (37 chains, 37,975 flops; slice chains read 0 with the clamps closed) and the power-down simulation pass: 9,221 top flops, 678 top output bits and 2,604 slice output bits at their clamps stay known in 13 cases over 22,253 cycles, and WQEs leave every slice after each power-up (s13's 8 unknown `scan_out` bits are gone) | own checks on t40 with s14 |
 | timing across the slice boundary, flat | met, views within a few ps | setup -24.9 ps flat in `func` and -29.4 ps in `func_off` at SS on `wqe_ready` into the WQE merge (views -0.2 and -4.2 ps), hold -15.3 ps at SS and -14.0 ps at FF in the request arbiter (views -14.9 and -13.7 ps); across the slice boundaries the worst flat hold is +13.5 ps at slice 0's inputs (views +44.1 ps). The own clock slew check fails on the tag RAM `u_ram_low`'s clock pins, 82.0 ps at TT | own flat check on t40 with s14 |
 
