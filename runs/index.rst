@@ -522,7 +522,7 @@ named in the records, reduced for the repository with
    * - t40
      - ``wqf_top``
      - as t29, flow of 815e6db (tree: slices kept at the floor in raises, completion gate by its registers' mean; far-sink buffers halfway; scan ports at the slices' ends), ECO stage of 885593e (Vt swap, nothing routed again), s14's views
-     - routed, GDS, whole recorded sign-off run: SIGNOFF FAIL on the routing and IR pending rows, whose checks pass; slack, clocks and electrical open; DRC, LVS, IR, routing, levels and goals pass
+     - routed, GDS, two whole recorded sign-off runs: the second SIGNOFF OPEN (slack, clocks and electrical open; DRC, LVS, IR, routing, levels and goals pass), the first FAIL on the routing and IR pending rows left from t38b
      - +1.33 at global route; -77.6 routed (flow's reference), +13.3 after 106 cells swapped; sign-off -0.2 (func), -6.2 (func_off) at SS
      - 0 at global route
      - +9.3 at global route (11 hold cells); sign-off -14.9 (SS), -13.7 (FF), 5 to 7 endpoints

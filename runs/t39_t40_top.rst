@@ -170,8 +170,17 @@ The whole sign-off run of t40 (``signoff run signoff/wqf_top.toml --record -j
     SIGNOFF FAIL wqf_top (not signed off): 23 passed; failed: routing, ir; open: slack, clocks,
     electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Routing and IR fail only on their pending rows, which that run still held
-from t38b: every routing item passes (no open, short or rule violation) and
+A second whole run on the same databases, from a clone of df23623 whose
+pending rows hold t40's figures (``build/signoff/t40b``, 10 jobs, with
+``--record``), reads:
+
+::
+
+    SIGNOFF OPEN wqf_top (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+In the first, routing and IR failed only on their pending rows, which that
+run still held from t38b: every routing item passes (no open, short or rule violation) and
 the drop passes on every rail, so the rows were taken out after it (df23623).
 DRC passes (298,873 markers, all in rules that stock blocks break too), as do
 LVS, levels (s14's run says PASS on the same GDS and RTL), goals, the bench,

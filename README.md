@@ -21,10 +21,10 @@ band and slice 3's buffer at the left end of the bottom band.
 The block is not signed off. `wqf_slice` reads SIGNOFF PASS (run s14, RTL
 1d2514f, its scan chains ending on reset registers). `wqf_top` has been
 routed on s14's views (run t40, flow of 815e6db with the ECO stage's Vt swap)
-and taken through a whole `signoff run` (`runs/t39_t40_top.rst`), which reads
-SIGNOFF FAIL only on two pending rows that the run showed to be closed
-(routing and the static drop now pass, and their rows were left in for that
-run), with slack, clocks and electrical open; LVS, the static drop on every
+and taken through a whole `signoff run` twice (`runs/t39_t40_top.rst`): the
+second, with the pending rows at t40's figures, reads SIGNOFF OPEN with only
+slack, clocks and electrical open (the first read FAIL on the routing and IR
+rows that t38b had left, whose checks now pass); LVS, routing, the static drop on every
 rail, DRC (298,873 markers, all in rules that stock blocks break too), levels
 (s14 whole on the same GDS and RTL) and goals pass. Against t38b: hold misses on 5 to
 7 endpoints (t38b: 46), worst -14.9 ps at SS and -13.7 ps at FF; setup -0.2
