@@ -144,11 +144,18 @@ top-eco:
 # moves no pin or wire (vt_swap.tcl, as the slice's ECO stage). On run t34's
 # routed database the misses that remain are long wires and clock-gate enables
 # that the repair on global-route estimates left a few tens of ps short.
+# The swap judges setup in the flow's mode with both corners loaded, which read
+# the routed run t40 more kindly than sign-off: after its swap the stage saw
+# +13.3 ps at worst, while sign-off read -0.2 ps in func and -6.2 ps in
+# func_off (wqe_ready into u_wqe_merge/g_group[7].select, whose cells stayed in
+# RVT and LVT). Cells on paths within 30 ps of a miss are swapped.
+TOP_VT_SWAP_SETUP_MARGIN ?= 30
 top-eco-setup:
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco-setup: no repaired top in $(TOP_ECO_RESULTS): run top-eco"; exit 1; }
 	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+	  VT_SWAP_SETUP_MARGIN=$(TOP_VT_SWAP_SETUP_MARGIN)
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 
