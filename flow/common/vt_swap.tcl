@@ -1,8 +1,9 @@
-# Setup repair on the routed database by threshold-voltage swap only.
+# Setup, slew and hold repair on the routed database by threshold-voltage swap only.
 # A cell of one Vt has the same outline and pins in every other Vt of the kit,
 # so a swap needs no new placement or routing, only a new final report and GDS.
 # Cells on paths that miss setup (plus a margin) go to the SLVT flavour; a swap
 # whose cell lies on a path that then misses hold (plus a margin) is undone.
+# Cells on paths that miss hold go to a slower flavour where setup leaves room.
 # Runs in the flow's environment on a variant whose results folder holds
 # 6_eco_in.odb and .sdc, and writes 6_1_fill.odb and .sdc there.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,13 +33,17 @@ proc report_state {label} {
 }
 report_state "before"
 
-# the SLVT twin of a master, if it has the same outline and pin boxes
-proc faster_twin {master} {
+# the twin of a master in another flavour (R, L or SL), if it has the same
+# outline and pin boxes
+proc flavour_twin {master flavour} {
   set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem own]} {
     return ""
   }
-  set twin [$::db findMaster "${stem}SL"]
+  if {$own eq $flavour} {
+    return ""
+  }
+  set twin [$::db findMaster "${stem}$flavour"]
   if {$twin eq "NULL"} {
     return ""
   }
@@ -60,6 +65,26 @@ proc faster_twin {master} {
     return ""
   }
   return [$twin getName]
+}
+
+# the SLVT twin of an RVT or LVT master
+proc faster_twin {master} {
+  if {[regexp {_SL$} [$master getName]]} {
+    return ""
+  }
+  return [flavour_twin $master SL]
+}
+
+# the next slower twin: SLVT to LVT, LVT to RVT
+proc slower_twin {master} {
+  set name [$master getName]
+  if {[regexp {_SL$} $name]} {
+    return [flavour_twin $master L]
+  }
+  if {[regexp {_L$} $name]} {
+    return [flavour_twin $master R]
+  }
+  return ""
 }
 
 # instances on paths whose slack is below the limit
@@ -197,7 +222,68 @@ set count [swap_to_slvt [lsort -unique $drivers] swapped held]
 set undone [undo_near_hold $hold_margin swapped held]
 puts "vt_swap.tcl: slew, $count drivers to SLVT, $undone undone for hold, [llength [slew_violator_pins]] pins over their slew limit after"
 
-puts "vt_swap.tcl: [dict size $swapped] cells swapped to SLVT in all"
+# Hold: cells on paths that miss hold go to their next slower flavour, which
+# moves no pin either. The routed top's last misses are short scan and port
+# paths (run t40: 5 to 7 endpoints, -14.9 ps at worst at sign-off, a register's
+# QN straight into the next one's SI), where the routed delay-cell repair
+# (hold_eco.tcl) took 25 minutes a router pass over the whole top and began at
+# 569 violations (probe t40h). A cell is slowed only while every path through
+# it keeps the setup margin; slowed cells on paths that then come within the
+# setup margin are restored and kept as they were.
+proc setup_room {name} {
+  set worst ""
+  foreach pin [get_pins -quiet [get_full_name [get_cells $name]]/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_fix_margin [expr {[info exists ::env(VT_SWAP_HOLD_FIX_MARGIN)] ? $::env(VT_SWAP_HOLD_FIX_MARGIN) : $hold_margin}]
+set slowed [dict create]
+set kept [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set count 0
+  foreach name [path_instances min $hold_fix_margin] {
+    if {[dict exists $kept $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst isDoNotTouch] || [drives_clock $inst]} continue
+    set twin [slower_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    set room [setup_room $name]
+    if {$room eq "" || $room < $setup_margin + 20.0} continue
+    if {![dict exists $slowed $name]} {
+      dict set slowed $name [[$inst getMaster] getName]
+    }
+    replace_cell $name $twin
+    incr count
+  }
+  set restored 0
+  foreach name [path_neighbours max $setup_margin] {
+    if {![dict exists $slowed $name]} continue
+    replace_cell $name [dict get $slowed $name]
+    dict unset slowed $name
+    dict set kept $name 1
+    incr restored
+  }
+  puts "vt_swap.tcl: hold pass $pass, $count cells slowed, $restored restored for setup"
+  report_worst_slack -min
+  report_worst_slack -max
+  if {$count == 0} break
+}
+puts "vt_swap.tcl: [dict size $slowed] cells slowed for hold in all"
+# every changed cell, with its first master, goes onto the fresh copy below
+dict for {name master} $slowed {
+  if {![dict exists $swapped $name]} {
+    dict set swapped $name $master
+  }
+}
+
+puts "vt_swap.tcl: [dict size $swapped] cells changed flavour in all"
 set report [open $::env(REPORTS_DIR)/6_vt_swap.txt w]
 dict for {name master} $swapped {
   puts $report "$name $master [[[$block findInst $name] getMaster] getName]"
