@@ -118,7 +118,11 @@ TOP_HOLD_ECO_MARGIN ?= 10
 # handle. With it off the stage adds the grid's joins and pins and leaves
 # cells and wires as routed. On run t34 the retry on DRT-1231 took the stage
 # past that pin, but its eight router passes over 217 new or moved cells ended
-# at 997 violations, most by the new cells in the hub and the left band.
+# at 997 violations, most by the new cells in the hub and the left band. On
+# run t40 (probe t40h) it put in 13 delay cells and changed 68 instances; the
+# router's first pass over the whole top took 25 minutes and left 569
+# violations, its second had 543 at half way, and the probe was stopped. The
+# last hold misses go to the Vt swap's hold pass instead (top-eco-setup).
 TOP_HOLD_ECO_REPAIR ?= 0
 # router passes of the stage; the router stops early once no violation is left
 TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 20
