@@ -1,17 +1,12 @@
-# Clock wire parasitics of the tree's estimates
-# The platform's setRC.tcl estimates clock wires at 51.4 ohm and 0.145 fF a
-# micron. Routed, run t40's clock nets of 20 um and more (12,210 of its
-# 22,711 um of clock wire) ran 13 to 27% on M2 and M3 and the rest on M4 and
-# M5: 25.6 ohm and 0.175 fF a micron on the platform's layer values (nets
-# over 60 um: 21.5 and 0.178). The tree builder and the trim (balance_tree.tcl)
-# balanced wire-bound branches against chains of delay buffers on the
-# platform's figure, about twice the routed RC, so that routed the wire-bound
-# branches came early and the chains late: at SS on sign-off's parasitics the
-# request arbiter's port register req_credit[0], behind 13 delay buffers in
-# region 7, stood 77 ps after the mean arrival and the arbiter's entries 57 to
-# 68 ps after it, while other groups stood up to 37 ps before it.
-# The tree is built and trimmed on the routed mix instead.
-set_wire_rc -clock -resistance 0.0256 -capacitance 0.1748
+# Clock wire parasitics of the tree's estimates stay the platform's (51.4 ohm
+# and 0.145 fF a micron). Run t41 built the tree on t40's routed layer mix
+# (25.6 ohm and 0.175 fF) instead, on t40's placement: routed, the top's
+# register groups then spread from -48 to +85 ps about their mean at SS
+# (t40: -36 to +78), the request arbiter's entries and region 7 still the
+# latest. The estimate's error is in single long nets, both ways, not in a
+# scale of the RC: against the routed extraction the channel feeder's net
+# below clkbuf_channel_0 read 15.8 fF estimated and 9.2 fF routed, region 7's
+# feed below delaybuf_58 15.3 and 24.4 fF (runs/t41_top.rst).
 
 # tag RAM clocks off the tree
 # The clock pins of each tag RAM are taken off before the tree is built and hung

@@ -15,11 +15,8 @@ set_global_routing_layer_adjustment M4-M7 0.05
 # run t34 the 28 pins over the limit at sign-off read 183 to 334 ps on the
 # global route's estimates and 322 to 387 ps extracted, mostly 1.3 to 1.45
 # times the estimate (coupling on the busy nets of the register file's
-# broadcast and the arbiter's buffers), so the repair here aimed 30% inside.
-# Routed, run t40 still had 3 pins at 325 to 333 ps, each on a 120 um net
-# from slice 3's WQE buffer to the merge (39 fF on an OA21x2), 1.46 to 1.48
-# times the 224 ps that the margin allowed at most; the repair aims 35% inside.
-set ::env(SLEW_MARGIN) 35
+# broadcast and the arbiter's buffers), so the repair here aims 30% inside.
+set ::env(SLEW_MARGIN) 30
 
 # Legalization after the repair at global routing
 # The repair puts buffers along a net's route, and a net that crosses a slice
