@@ -530,6 +530,39 @@ named in the records, reduced for the repository with
      - 0 router violations (4,448 s)
      - as t25
      - port skew 71.9 ps on 1 register, clock slew within the limit, 3 slew pins (worst 332.6 ps), VSS 1.73%
+   * - t40h
+     - ``wqf_top``
+     - t40's routed database, ECO stage of d51d64f with the routed delay-cell repair on (probe)
+     - 13 delay cells, 68 instances changed; the router's first pass (25 minutes) ended at 569 violations, the second stood at 543 half way; stopped
+     -
+     -
+     -
+     -
+     - 569 router violations after one pass
+     - as t25
+     - the routed hold repair stays off
+   * - t41
+     - ``wqf_top``
+     - t40's placement, flow of 12d2377 (clock wires estimated at 25.6 ohm and 0.175 fF a micron in the tree stage; repair at global route 35% inside the slew limit)
+     - routed (12 threads, 3,852 s, 1 short left); ECO stage stopped in its router pass
+     - +0.44 at global route; -27.8 routed (flow's reference)
+     - 0 at global route
+     - 0 misses at the 10 ps margin at global route (301 hold cells); -34.0 routed (flow's reference)
+     - 0
+     - 1 short (M6, into slice 3's obstruction)
+     - as t25
+     - routed register groups -48 to +85 ps about their mean at SS (t40: -36 to +78); both changes taken back (6a1b2b4)
+   * - t40v
+     - ``wqf_top``
+     - t40's routed database, ECO stage of e8f8936 (Vt swap at a 30 ps setup margin, hold pass to slower flavours), nothing routed again
+     - GDS, timing-only and whole recorded sign-off: SIGNOFF OPEN (slack on hold alone, clocks, electrical; DRC, LVS, IR, routing, levels and goals pass)
+     - +34.3 after the swap (flow's reference); sign-off met everywhere, +13.8 at SS
+     -
+     - -18.7 after the swap (flow's reference); sign-off -14.9 (SS), -12.9 (TT), -13.7 (FF), 3 to 4 endpoints
+     - 0
+     - 0 router violations (t40's routing)
+     - as t25
+     - 185 cells changed flavour (168 to SLVT for setup, 4 slew drivers, 13 slowed for hold); port skew 71.9 ps, 3 slew pins as t40
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -553,4 +586,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40).

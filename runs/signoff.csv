@@ -29,8 +29,8 @@ wqf_top,exceptions,13
 wqf_top,hold_slack_ns,-0.014877
 wqf_top,max_delays_ns,11
 wqf_top,period_ns,1
-wqf_top,power_mw,207.359
-wqf_top,setup_slack_ns,-0.006201
+wqf_top,power_mw,207.36
+wqf_top,setup_slack_ns,0.013787
 wqf_top,synth_cells,32950
 wqf_top,timed_endpoints,66624
 wqf_top,wire_length_um,1.35366e+06

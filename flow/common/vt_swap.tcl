@@ -155,17 +155,23 @@ proc swap_to_slvt {names swapped_name held_name} {
 # Swaps on paths that now come too close to a hold miss, and beside them, are
 # undone: a swapped cell changes the load on the nets that it reads, and in run
 # s11 hold went from +1.1 to -4.9 ps on a path with no swapped cell on it.
-proc undo_near_hold {margin swapped_name held_name} {
-  upvar 1 $swapped_name swapped $held_name held
+# Changed cells on or beside paths of the given kind (min or max) within the
+# margin take their master back and are kept out of later changes.
+proc undo_near {delay margin changed_name kept_name} {
+  upvar 1 $changed_name changed $kept_name kept
   set undone 0
-  foreach name [path_neighbours min $margin] {
-    if {![dict exists $swapped $name]} continue
-    replace_cell $name [dict get $swapped $name]
-    dict unset swapped $name
-    dict set held $name 1
+  foreach name [path_neighbours $delay $margin] {
+    if {![dict exists $changed $name]} continue
+    replace_cell $name [dict get $changed $name]
+    dict unset changed $name
+    dict set kept $name 1
     incr undone
   }
   return $undone
+}
+proc undo_near_hold {margin swapped_name held_name} {
+  upvar 1 $swapped_name swapped $held_name held
+  return [undo_near min $margin swapped held]
 }
 
 # swapped instance -> its master before; cells undone for hold stay undone
@@ -262,14 +268,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     replace_cell $name $twin
     incr count
   }
-  set restored 0
-  foreach name [path_neighbours max $setup_margin] {
-    if {![dict exists $slowed $name]} continue
-    replace_cell $name [dict get $slowed $name]
-    dict unset slowed $name
-    dict set kept $name 1
-    incr restored
-  }
+  set restored [undo_near max $setup_margin slowed kept]
   puts "vt_swap.tcl: hold pass $pass, $count cells slowed, $restored restored for setup"
   report_worst_slack -min
   report_worst_slack -max

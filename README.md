@@ -20,19 +20,18 @@ band and slice 3's buffer at the left end of the bottom band.
 
 The block is not signed off. `wqf_slice` reads SIGNOFF PASS (run s14, RTL
 1d2514f, its scan chains ending on reset registers). `wqf_top` has been
-routed on s14's views (run t40, flow of 815e6db with the ECO stage's Vt swap)
-and taken through a whole `signoff run` twice (`runs/t39_t40_top.rst`): the
-second, with the pending rows at t40's figures, reads SIGNOFF OPEN with only
-slack, clocks and electrical open (the first read FAIL on the routing and IR
-rows that t38b had left, whose checks now pass); LVS, routing, the static drop on every
-rail, DRC (298,873 markers, all in rules that stock blocks break too), levels
-(s14 whole on the same GDS and RTL) and goals pass. Against t38b: hold misses on 5 to
-7 endpoints (t38b: 46), worst -14.9 ps at SS and -13.7 ps at FF; setup -0.2
-ps in `func` and -6.2 ps in `func_off` on a port input; one port register
-71.9 ps from the mean (the same register as t38b's 60.2 ps); clock slew
-within its limit (t38b: 68.4 ps); 3 pins over the slew limit, worst 332.6 ps
-(t38b: 6, worst 416 ps); no router violation (t38b: one short); VSS drop
-1.73% (t38b: 1.8049%). Each open item stands in `signoff/pending`.
+routed on s14's views (run t40, flow of 815e6db) and its routed database
+taken through the ECO stage of e8f8936 (run t40v: Vt swap at a 30 ps setup
+margin and a hold pass to slower flavours, no wire changed). The whole
+`signoff run` of t40v (`runs/t41_top.rst`) reads SIGNOFF OPEN with only
+slack (hold alone), clocks and electrical open; setup is now met at every
+corner and mode (+13.8 ps at SS; t40: -0.2 ps in `func`, -6.2 ps in
+`func_off`), and LVS, routing, the static drop on every rail, DRC (298,873
+markers, all in rules that stock blocks break too), levels (s14 whole on
+the same GDS and RTL) and goals pass. Hold misses on 3 to 4 endpoints
+(t40: 5 to 7), worst -14.9 ps at SS and -13.7 ps at FF; one port register
+71.9 ps from the mean; 3 pins over the slew limit, worst 332.6 ps.
+Each open item stands in `signoff/pending`.
 The last
 whole `make signoff` is still run m1 on b7c8749 (`runs/m1_make_signoff.rst`).
 Since then the RTL has six changes after the freeze, each for a setup path
@@ -56,12 +55,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 sign-off |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 sign-off |
 | slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 sign-off |
-| top setup WNS in `func` | 0 | -0.2 ps at SS in `func` (1 endpoint, `wqe_ready` into the WQE merge's group select), -6.2 ps in `func_off` (3 endpoints), after 106 cells swapped to SLVT on the routed database; met at TT and FF (t38b: +10.5 ps) | t40 sign-off |
-| top hold WNS in `func` | 0 | SS -14.9 ps, TT -12.9 ps, FF -13.7 ps (5 to 7 endpoints, 0.034 to 0.056 ns in all), worst `u_cpl_router/tag_clear_tag[3]` into the request arbiter's `priority_mask[3]` scan input; t38b: -6.1, -5.2, -12.4 ps on up to 46 endpoints; the routed hold repair is not applied | t40 sign-off |
+| top setup WNS in `func` | 0 | met at every corner and mode, +13.8 ps at SS, after the ECO stage's Vt swap at a 30 ps margin (168 cells to SLVT on the routed database); t40, with 106 cells swapped at a 10 ps margin: -0.2 ps in `func` and -6.2 ps in `func_off` on `wqe_ready` | t40v sign-off |
+| top hold WNS in `func` | 0 | SS -14.9 ps, TT -12.9 ps, FF -13.7 ps (3 to 4 endpoints, 0.021 to 0.031 ns in all; t40: 5 to 7), worst `u_cpl_router/tag_clear_tag[3]`'s output straight into the request arbiter's `priority_mask[3]` scan input, whose clock comes about 65 ps later at FF; the ECO stage's hold pass slowed 13 cells; the routed delay-cell repair is not applied | t40v sign-off |
 | top global route | no overflow | 0 overflow; setup +1.3 ps and hold +9.3 ps on the global route's estimates | t40 |
-| top DRC, LVS | clean | no router violation after 4,448 s (t38: 1 short); LVS passes; DRC passes (298,873 markers in rules that stock blocks break too) | t40 sign-off |
-| top static IR drop | within 1.8% | VDD 1.51% (10.5 mV), VDDS 0.86% (6.0 mV), VSS 1.73% (12.1 mV at (377, 274) um, the hub's corner under the notch); maps below (t38: 1.34%, 0.86%, 1.8049%) | t40 sign-off |
-| top slew and clock slew | within limits | 3 pins over 320 ps at SS (none at TT and FF), worst 332.6 ps in the WQE merge (t38b: 6 pins, 416 ps along the strip above slice 0); clock slew within 60 ps at every corner (t38b: 68.4 ps at TT); port registers within 50 ps of the mean arrival at SS but one, `u_req_arb/req_credit[0]` at 71.9 ps (t38b: 60.2 ps, the same register); slice input pins are judged with the views' slew limit | t40 sign-off |
+| top DRC, LVS | clean | no router violation after 4,448 s (t38: 1 short); LVS passes; DRC passes (298,873 markers in rules that stock blocks break too) | t40 and t40v sign-off |
+| top static IR drop | within 1.8% | VDD 1.51% (10.5 mV), VDDS 0.86% (6.0 mV), VSS 1.73% (12.1 mV at (377, 274) um, the hub's corner under the notch); maps below, the same in t40v (t38: 1.34%, 0.86%, 1.8049%) | t40 sign-off |
+| top slew and clock slew | within limits | 3 pins over 320 ps at SS (none at TT and FF), worst 332.6 ps in the WQE merge (t38b: 6 pins, 416 ps along the strip above slice 0); clock slew within 60 ps at every corner (t38b: 68.4 ps at TT); port registers within 50 ps of the mean arrival at SS but one, `u_req_arb/req_credit[0]` at 71.9 ps (t38b: 60.2 ps, the same register); slice input pins are judged with the views' slew limit; the same in t40v | t40 and t40v sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -72,8 +71,8 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t40 and s14: reset (26 top control outputs known), scan shift (37 chains, 37,975 flops; slice chains read 0 with the clamps closed) and the power-down simulation pass: 9,221 top flops, 678 top output bits and 2,604 slice output bits at their clamps stay known in 13 cases over 22,253 cycles, and WQEs leave every slice after each power-up (s13's 8 unknown `scan_out` bits are gone) | own checks on t40 with s14 |
-| timing across the slice boundary, flat | met, views within a few ps | setup -24.9 ps flat in `func` and -29.4 ps in `func_off` at SS on `wqe_ready` into the WQE merge (views -0.2 and -4.2 ps), hold -15.3 ps at SS and -14.0 ps at FF in the request arbiter (views -14.9 and -13.7 ps); across the slice boundaries the worst flat hold is +13.5 ps at slice 0's inputs (views +44.1 ps). The own clock slew check fails on the tag RAM `u_ram_low`'s clock pins, 82.0 ps at TT | own flat check on t40 with s14 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t40v and s14: reset (26 top control outputs known), scan shift (37 chains; slice chains read 0 with the clamps closed) and the power-down simulation pass: 9,221 top flops, 678 top output bits and 2,604 slice output bits at their clamps stay known in 13 cases over 22,253 cycles, and WQEs leave every slice after each power-up (s13's 8 unknown `scan_out` bits are gone); the same passed on t40 | own checks on t40v with s14 |
+| timing across the slice boundary, flat | met, views within a few ps | setup -4.9 ps flat in `func` and -9.4 ps in `func_off` at SS on `hreq_ready` into `u_req_arb/req_credit[0]` (views +19.8 and +15.8 ps; t40: -24.9 and -29.4 ps on `wqe_ready`), hold -15.3 ps at SS and -14.0 ps at FF in the request arbiter (views -14.9 and -13.7 ps). The own clock slew check fails on the tag RAM `u_ram_low`'s clock pins, 82.0 ps at TT (t40's tree) | own flat check on t40v with s14 |
 
 <img src="runs/s14_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s14, worst 2.84 mV">
 <img src="runs/s14_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s14, worst 3.21 mV">
@@ -182,12 +181,14 @@ and reason. The main ones:
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree (s13), not traced.
 * The top on s14's views is routed (run t40, `runs/t39_t40_top.rst`) with no
-  router violation, and sign-off reads hold -14.9 ps at SS and -13.7 ps at FF
-  on 5 to 7 endpoints in the request arbiter, setup -0.2 ps in `func` and
-  -6.2 ps in `func_off` from `wqe_ready`, one port register 71.9 ps from the
-  mean (`u_req_arb/req_credit[0]`, behind the builder's delay buffers) and
-  three slew pins in the WQE merge (worst 332.6 ps). The routed hold repair
-  is not applied (below). The global router blocks M7 over every slice,
+  router violation; after the ECO stage of e8f8936 (run t40v,
+  `runs/t41_top.rst`) sign-off reads setup met, hold -14.9 ps at SS and
+  -13.7 ps at FF on 3 to 4 endpoints in the request arbiter (a register's
+  output straight into a scan input whose clock comes about 65 ps later),
+  one port register 71.9 ps from the mean (`u_req_arb/req_credit[0]`,
+  behind 13 of the builder's delay buffers) and three slew pins in the WQE
+  merge (worst 332.6 ps, 120 um nets from slice 3's WQE buffer). The routed
+  delay-cell repair is not applied (below). The global router blocks M7 over every slice,
   since the slice's abstract obstructs M6 whole; a probe that cut that
   obstruction to strips at the pin edges opened M7 there (7.26 free tracks a
   gcell), not yet used in a run.
@@ -205,18 +206,33 @@ and reason. The main ones:
   request arbiter's port register above.
 * The routed hold repair put 217 delay cells into t34, got past a pin
   without an access point by its retry, and its eight router passes ended at
-  997 violations; it stays off, now with up to 20 passes when turned on. The
-  ECO stage ends with the slice's Vt swap, which also swaps the drivers of
-  pins over the slew limit (t40: 106 cells).
+  997 violations; on t40 (probe t40h) its first router pass over the whole
+  top took 25 minutes and left 569 violations, and it was stopped. It stays
+  off. The ECO stage ends with the Vt swap: cells within 30 ps of a setup
+  miss go to SLVT, the drivers of pins over the slew limit too, and cells on
+  paths that miss hold go to a slower flavour where setup leaves room (t40v:
+  185 cells, `runs/t41_top.rst`).
+* The routed tree does not keep the placement estimate's balance: on t40 the
+  register groups spread from -36 to +78 ps about their mean at SS, the
+  request arbiter's and region 7's branches of delay buffers the latest. A
+  tree built on the routed layer mix (run t41) spread them wider (-48 to
+  +85 ps), since the estimate misses single long nets both ways; it was
+  taken back. A trim on the global route's parasitics is not written.
 * The power-down, reset and scan shift simulations pass on the final
-  netlists of t40 and s14 (own checks, `runs/t39_t40_top.rst`); they are not
-  yet those of a release's `make signoff`. The hand-off (`make handoff`)
-  has not been run on t40 and s14.
-* Flat timing on t40 with s14 reads the same worst paths as the views: setup
-  -24.9 ps on `wqe_ready` and hold -15.3 ps in the request arbiter at SS;
+  netlists of t40v and s14, as on t40's (own checks, `runs/t41_top.rst`); they are not
+  yet those of a release's `make signoff`. A `make signoff` from this
+  commit would build the top's tree with the tag RAM clock leaf choice of
+  4db6303, which t40 and t40v predate, so its figures need not be t40v's.
+  `make handoff` on t40 and s14
+  built every view and passed every read-back (`runs/t41_top.rst`); it has
+  not been run on t40v.
+* Flat timing on t40v with s14 reads the views' worst hold path (-15.3 ps
+  at SS in the request arbiter) and setup about 25 ps below the views on the
+  port paths (-4.9 ps on `hreq_ready`, views +19.8 ps);
   the own clock slew check fails on the tag RAM `u_ram_low`'s clock pins
-  (82.0 ps at TT), whose buffer copied a trim stage's BUFx4; the leaf
-  choice is changed (4db6303) but not yet run.
+  (82.0 ps at TT), whose buffer copied a trim stage's BUFx4; with the leaf
+  choice of 4db6303, run t41's routed tag RAM clock pins read 67.5 to 67.8
+  ps at SS (TT not read), and no signed-off top has it yet.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,604 clamps. The
