@@ -33,7 +33,7 @@ endif
 NETSIM_PYTHON = $(PYTHON_EXE) -B
 NETSIM_RTL_FILES = $(wildcard rtl/*.sv)
 
-.PHONY: reset-x power-x scan-shift scan-shift-slice own-sims sims-cases sims-clean
+.PHONY: reset-x power-x scan-shift scan-shift-slice reg-reset reg-reset-case own-sims sims-cases sims-clean
 
 $(NETSIM_TOP_RTL): $(NETSIM_RTL_FILES) designs/wqf_top.json sim/rtl_netlist.py
 	$(NETSIM_PYTHON) sim/rtl_netlist.py --top wqf_top --design designs/wqf_top.json --blackbox wqf_slice \
@@ -62,6 +62,10 @@ scan-shift-slice: $(NETSIM_WORK)/placed/wqf_slice.v
 	$(NETSIM_PYTHON) sim/scan_shift.py --top wqf_slice --chains 8 --netlists $< --models $(NETSIM_MODELS) \
 	  --build $(NETSIM_WORK)/scan_shift_slice
 
+# core reset at the register acknowledge, always on the RTL mapped to gates
+reg-reset:
+	$(NETSIM_PYTHON) sim/reg_reset.py --build $(NETSIM_WORK)/reg_reset
+
 $(NETSIM_WORK)/placed/wqf_top.v: $(NETSIM_TOP_PLACED)
 $(NETSIM_WORK)/placed/wqf_slice.v: $(NETSIM_SLICE_PLACED)
 $(NETSIM_WORK)/placed/%.v:
@@ -79,7 +83,7 @@ own-sims:
 # every bad case must fail its check, and the good scan case must pass
 NETSIM_CASES = tests/cases
 NETSIM_CASE = $(NETSIM_PYTHON) sim/case.py
-sims-cases: $(NETSIM_TOP_RTL) $(NETSIM_SLICE_RTL)
+sims-cases: $(NETSIM_TOP_RTL) $(NETSIM_SLICE_RTL) reg-reset-case
 	$(NETSIM_CASE) --expect pass -- sim/scan_shift.py --netlists $(NETSIM_CASES)/scan_two_chains.v --chains 2 \
 	  --build $(NETSIM_WORK)/case_scan_good
 	$(NETSIM_CASE) --expect fail --match 'chains 0 do not shift' -- sim/scan_shift.py \
@@ -102,6 +106,11 @@ sims-cases: $(NETSIM_TOP_RTL) $(NETSIM_SLICE_RTL)
 	$(NETSIM_CASE) --expect fail --match 'and [1-9][0-9]* slice output bits at their open clamps went unknown' -- sim/power_x.py \
 	  --netlists $(NETSIM_TOP_RTL) $(NETSIM_WORK)/case_power_x_unreset/wqf_slice_unreset.v --models $(NETSIM_MODELS) \
 	  --build $(NETSIM_WORK)/case_power_x_unreset
+
+# the register front end that takes core_ready as data at its acknowledge edge
+reg-reset-case:
+	$(NETSIM_CASE) --expect fail --match 'acknowledged write of SWEEP_GAP not made' -- sim/reg_reset.py \
+	  --front $(NETSIM_CASES)/reg_front_unsynced.sv --build $(NETSIM_WORK)/case_reg_reset
 
 sims-clean:
 	rm -rf $(NETSIM_WORK)

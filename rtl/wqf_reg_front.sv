@@ -21,7 +21,10 @@ module wqf_reg_front (
 );
 
   logic response_seen;
+  logic core_seen;
   logic release_wait;
+  logic taken;
+  logic [1:0] confirm;
   logic accept;
 
   wqf_sync u_response_sync (
@@ -30,23 +33,47 @@ module wqf_reg_front (
     .q   (response_seen)
   );
 
+  // core_ready falls with rst_n, asynchronously to reg_clk. It reaches the front end only through this
+  // synchronizer, so that every flop below sees one value at each edge.
+  wqf_sync u_core_sync (
+    .clk (reg_clk),
+    .d   (core_ready),
+    .q   (core_seen)
+  );
+
   // a new access starts only once the core side has dropped its last response
   assign accept = !request && !release_wait && reg_req;
 
+  // A core reset clears the response and its data on clk, and core_seen shows it only two or three
+  // reg_clk edges after rst_n asserts. The front end therefore takes the response's data first and
+  // acknowledges three edges later, if core_seen stayed high in between, so data taken after the reset
+  // cleared it is never acknowledged. Otherwise the request stays up and the core carries the access
+  // out after its reset.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       release_wait <= 1'b1;
+      taken <= 1'b0;
+      confirm <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       reg_err <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       if (request) begin
-        if (response_seen && core_ready) begin
-          request <= 1'b0;
-          release_wait <= 1'b1;
-          reg_ack <= 1'b1;
+        if (!core_seen) begin
+          taken <= 1'b0;
+        end else if (taken) begin
+          confirm <= confirm + 1'b1;
+          if (confirm == 2'd2) begin
+            request <= 1'b0;
+            release_wait <= 1'b1;
+            taken <= 1'b0;
+            reg_ack <= 1'b1;
+          end
+        end else if (response_seen) begin
+          taken <= 1'b1;
+          confirm <= '0;
           reg_rdata <= response_rdata;
           reg_err <= response_err;
         end

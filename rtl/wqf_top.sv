@@ -136,7 +136,8 @@ module wqf_top (
     .rst_out_n (reg_rst_n)
   );
 
-  // core reset as seen on reg_clk, so that no acknowledge leaves while it is active
+  // core reset as seen on reg_clk: the register front end takes it through a synchronizer of its own
+  // and acknowledges no response that a core reset may have cleared (wqf_reg_front)
   wqf_reset_sync u_core_ready_sync (
     .clk       (reg_clk),
     .rst_in_n  (rst_n),

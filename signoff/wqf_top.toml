@@ -75,12 +75,12 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # resets: each pin enters a reset synchronizer of its own domain (rst_n two, one
-# on clk and one on reg_clk that holds the acknowledge during a core reset)
+# on clk and one on reg_clk for the register front end)
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func", "func_off"]
-reason = "asynchronous assertion, released through u_core_reset_sync, u_core_ready_sync and u_reg_reset_sync"
+reason = "asynchronous assertion and synchronous release in u_core_reset_sync, u_core_ready_sync and u_reg_reset_sync; every register that their outputs reach is reset by them, except the registered copies of core_rst_n, whose loads they all reset one clk edge later, and the register front end, which takes core_ready only through u_regs.u_front.u_core_sync and acknowledges a response only after three reg_clk edges with it high"
 
 [[crossing]]
 scheme = "other"

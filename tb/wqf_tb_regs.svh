@@ -10,12 +10,13 @@
       return;
     end
     if (reg_ack !== 1'b1) return;
-    // The ack flop resets at the first edge of rst_reg_n, and a core reset reaches it through the crossing.
-    if (reg_low_cycles >= 2) begin
+    // At the first edge of rst_reg_n the ack flop takes its reset or its next state, and a core reset can still
+    // let an acknowledge rise at one of its first three edges. Either is seen here an edge later.
+    if (reg_low_cycles >= 3) begin
       fail("reg_ack during rst_reg_n");
       return;
     end
-    if (core_low_reg_cycles >= 4) begin
+    if (core_low_reg_cycles >= 5) begin
       fail("reg_ack during core reset");
       return;
     end
