@@ -31,7 +31,7 @@ HANDOFF_ORIGIN = $(HANDOFF_OUT)/logs/origins.tsv
 HANDOFF_OPENROAD = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SEQ = $(HANDOFF_OUT)/check/liberty
 
-.PHONY: handoff handoff-views handoff-check handoff-cases ir-maps integration-floorplan
+.PHONY: handoff handoff-views handoff-check handoff-cases upf-check ir-maps integration-floorplan
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -206,6 +206,23 @@ handoff-cases:
 	  --seq $(HANDOFF_CASES)/liberty --jobs 1 --build $(HANDOFF_CASES)/timing_corners/check
 	$(HANDOFF_CASE_CHECK) --match 'line 3: cannot read' -- scripts/ir_map.py --signoff $(HANDOFF_CASES)/ir/wqf_top \
 	  --run case --out $(HANDOFF_CASES)/ir/maps
+
+# Power intent against a netlist of the RTL, before any layout. The slice is a
+# block with ports only. The committed UPF must be the one that upf/write_upf.py
+# writes from the RTL, and the check must fail on strategies that name the CLAMP
+# register bit.
+UPF_CHECK ?= build/upf_check
+UPF_CHECK_RTL = $(UPF_CHECK)/rtl
+UPF_CHECK_ARGS = --folder $(UPF_CHECK_RTL) --rtl --seq $(FLOW_HOME)/platforms/asap7/lib/NLDM
+upf-check:
+	rm -rf $(UPF_CHECK)
+	$(HANDOFF_PYTHON) upf/write_upf.py --build $(UPF_CHECK_RTL) --out $(UPF_CHECK)/wqf_top.upf
+	cmp -s $(UPF_CHECK)/wqf_top.upf upf/wqf_top.upf \
+	  || { echo "FAIL upf-check: upf/wqf_top.upf differs from $(UPF_CHECK)/wqf_top.upf, written by upf/write_upf.py"; exit 1; }
+	$(HANDOFF_CHECK) upf $(UPF_CHECK_ARGS) --upf upf/wqf_top.upf --build $(UPF_CHECK)/check
+	$(HANDOFF_CASE_CHECK) --match 'iso_slice0: [0-9]+ isolation cells are not enabled by its signal' -- \
+	  scripts/handoff_check.py upf $(UPF_CHECK_ARGS) --upf tests/cases/upf_clamp_register.upf \
+	  --build $(UPF_CHECK)/case_clamp_register
 
 # outline, pin map and bump map of the integration notes, from the run's DEF
 HANDOFF_DEF ?= $(HANDOFF_TOP)/6_final.def

@@ -17,6 +17,11 @@ MACROS = {"wqf_top": ("fakeregfile_128x64",), "wqf_slice": ("fakeram_256x128", "
 UPF_COMMANDS = ("upf_version", "create_power_domain", "create_supply_port", "create_supply_net", "connect_supply_net",
                 "set_domain_supply_net", "set_isolation", "use_interface_cell", "add_port_state", "create_pst",
                 "add_pst_state")
+UPF_NAME = re.compile(r"^[\w\[\]/.:*]+$")
+ISOLATION_OPTIONS = ("-domain", "-elements", "-applies_to", "-clamp_value", "-isolation_signal", "-isolation_sense",
+                     "-location")
+# isolation cells by function: the clamp value and the enable level that isolates
+ISOLATION_FUNCTIONS = ((re.compile(r"^AND2x"), "0", "low"), (re.compile(r"^OR2x"), "1", "high"))
 
 
 class Failure(Exception):
@@ -477,10 +482,18 @@ def check_timing(options):
 def parse_upf(path):
     # Tcl words of each command, enough for the flat UPF the hand-off carries
     with open(path) as stream:
-        text = re.sub(r"\\\n", " ", stream.read())
+        lines = stream.read().split("\n")
     commands = []
-    for number, line in enumerate(text.split("\n"), start=1):
-        line = line.strip()
+    pending = ""
+    first = None
+    for number, line in enumerate(lines, start=1):
+        first = first or number
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        line = (pending + line).strip()
+        pending = ""
+        number, first = first, None
         if not line or line.startswith("#"):
             continue
         words = []
@@ -505,6 +518,8 @@ def parse_upf(path):
                 words.append(line[position:end])
                 position = end
         commands.append((number, words))
+    if pending:
+        raise Failure(f"{path}: the last line ends in a continuation")
     return commands
 
 
@@ -533,9 +548,25 @@ def flat(values):
     return result
 
 
+def netlist_forms(name):
+    # Flattening joins the levels of a name with '/' (instances, in the flow's netlist)
+    # or '.' (Yosys, and generate blocks everywhere), so every mix is tried.
+    parts = [part for part in re.split(r"[/.]", name) if part]
+    if not parts or len(parts) > 8:
+        raise Failure(f"cannot read the name {name}")
+    forms = [parts[0]]
+    for part in parts[1:]:
+        forms = [form + separator + part for form in forms for separator in ("/", ".")]
+    return forms
+
+
+def tcl_list(names):
+    return " ".join("{" + name + "}" for name in names)
+
+
 def check_upf(options):
     folder = options.folder
-    upf = os.path.join(folder, "wqf_top.upf")
+    upf = options.upf or os.path.join(folder, "wqf_top.upf")
     commands = parse_upf(upf)
     problems = []
     domains = {}
@@ -555,81 +586,159 @@ def check_upf(options):
             continue
         found = options_of(words)
         plain = flat(found.get("", []))
-        if name == "create_power_domain":
-            domains[plain[0]] = flat(found.get("-elements", []))
-        elif name == "create_supply_port":
-            supply_ports.add(plain[0])
-        elif name == "create_supply_net":
-            supply_nets.add(plain[0])
-        elif name == "connect_supply_net":
-            if plain[0] not in supply_nets:
-                problems.append(f"{where}: supply net {plain[0]} connected before it is created")
-            for port in flat(found.get("-ports", [])):
-                if port not in supply_ports:
-                    problems.append(f"{where}: supply port {port} is not created")
-                connected[port] = plain[0]
-        elif name == "set_domain_supply_net":
-            if plain[0] not in domains:
-                problems.append(f"{where}: domain {plain[0]} is not created")
-            power = flat(found.get("-primary_power_net", []))
-            ground = flat(found.get("-primary_ground_net", []))
-            for net in power + ground:
-                if net not in supply_nets:
-                    problems.append(f"{where}: supply net {net} is not created")
-            domain_supply[plain[0]] = (power[0] if power else None, ground[0] if ground else None)
-        elif name == "set_isolation":
-            domain = flat(found.get("-domain", []))[0]
-            if domain not in domains:
-                problems.append(f"{where}: isolation of domain {domain}, which is not created")
-            isolation[plain[0]] = (domain, flat(found.get("-elements", [])), flat(found.get("-isolation_signal", [])),
-                                   flat(found.get("-clamp_value", [])))
-        elif name == "use_interface_cell":
-            for strategy in flat(found.get("-strategy", [])):
-                if strategy not in isolation:
-                    problems.append(f"{where}: strategy {strategy} is not defined")
-            interface_cells.update(flat(found.get("-lib_cells", [])))
-        elif name == "add_port_state":
-            if plain[0] not in supply_ports:
-                problems.append(f"{where}: port state of {plain[0]}, which is not a supply port")
-            port_states[plain[0]] = [state[0] for state in found.get("-state", []) if isinstance(state, list)]
-        elif name == "create_pst":
-            psts[plain[0]] = flat(found.get("-supplies", []))
-        elif name == "add_pst_state":
-            table = flat(found.get("-pst", []))[0]
-            states = flat(found.get("-state", []))
-            if table not in psts:
-                problems.append(f"{where}: table {table} is not created")
-            elif len(states) != len(psts[table]):
-                problems.append(f"{where}: {len(states)} states for {len(psts[table])} supplies")
-            else:
-                for supply, state in zip(psts[table], states):
-                    if state not in port_states.get(supply, []):
-                        problems.append(f"{where}: {supply} has no state {state}")
+        try:
+            if name == "create_power_domain":
+                domains[plain[0]] = flat(found.get("-elements", []))
+            elif name == "create_supply_port":
+                supply_ports.add(plain[0])
+            elif name == "create_supply_net":
+                supply_nets.add(plain[0])
+            elif name == "connect_supply_net":
+                if plain[0] not in supply_nets:
+                    problems.append(f"{where}: supply net {plain[0]} connected before it is created")
+                for port in flat(found.get("-ports", [])):
+                    if port not in supply_ports:
+                        problems.append(f"{where}: supply port {port} is not created")
+                    connected[port] = plain[0]
+            elif name == "set_domain_supply_net":
+                if plain[0] not in domains:
+                    problems.append(f"{where}: domain {plain[0]} is not created")
+                power = flat(found.get("-primary_power_net", []))
+                ground = flat(found.get("-primary_ground_net", []))
+                for net in power + ground:
+                    if net not in supply_nets:
+                        problems.append(f"{where}: supply net {net} is not created")
+                domain_supply[plain[0]] = (power[0] if power else None, ground[0] if ground else None)
+            elif name == "set_isolation":
+                strategy = {key: flat(found.get(option, [])) for key, option in
+                            (("domain", "-domain"), ("elements", "-elements"), ("signal", "-isolation_signal"),
+                             ("sense", "-isolation_sense"), ("clamp", "-clamp_value"), ("applies", "-applies_to"))}
+                if plain[0] in isolation:
+                    problems.append(f"{where}: strategy {plain[0]} is defined twice")
+                if strategy["domain"][0] not in domains:
+                    problems.append(f"{where}: isolation of domain {strategy['domain'][0]}, which is not created")
+                unknown = [option for option, values in found.items() if option and
+                           (option not in ISOLATION_OPTIONS or not values)]
+                if unknown or len(plain) != 1 or len(strategy["signal"]) != 1 \
+                        or strategy["sense"] not in (["high"], ["low"]) or strategy["clamp"] not in (["0"], ["1"]) \
+                        or strategy["applies"] != ["outputs"] or not strategy["elements"]:
+                    problems.append(f"{where}: cannot read strategy {plain[0]}, which needs elements, one isolation "
+                                    "signal, its sense (high or low), a clamp value of 0 or 1, -applies_to outputs "
+                                    "and a value for each option")
+                    continue
+                isolation[plain[0]] = strategy
+            elif name == "use_interface_cell":
+                for strategy in flat(found.get("-strategy", [])):
+                    if strategy not in isolation:
+                        problems.append(f"{where}: strategy {strategy} is not defined")
+                interface_cells.update(flat(found.get("-lib_cells", [])))
+            elif name == "add_port_state":
+                if plain[0] not in supply_ports:
+                    problems.append(f"{where}: port state of {plain[0]}, which is not a supply port")
+                port_states[plain[0]] = [state[0] for state in found.get("-state", []) if isinstance(state, list)]
+            elif name == "create_pst":
+                psts[plain[0]] = flat(found.get("-supplies", []))
+            elif name == "add_pst_state":
+                table = flat(found.get("-pst", []))[0]
+                states = flat(found.get("-state", []))
+                if table not in psts:
+                    problems.append(f"{where}: table {table} is not created")
+                elif len(states) != len(psts[table]):
+                    problems.append(f"{where}: {len(states)} states for {len(psts[table])} supplies")
+                else:
+                    for supply, state in zip(psts[table], states):
+                        if state not in port_states.get(supply, []):
+                            problems.append(f"{where}: {supply} has no state {state}")
+        except IndexError:
+            problems.append(f"{where}: cannot read {name}, a name is missing")
+    switched = sorted({element for domain, elements in domains.items() if "." not in elements
+                       for element in elements})
+    names = [element for elements in domains.values() for element in elements if element != "."]
+    names += [word for strategy in isolation.values() for word in strategy["elements"] + strategy["signal"]]
+    unreadable = sorted({name for name in names if not UPF_NAME.match(name)})
+    if unreadable:
+        raise Failure(f"{upf}: cannot read the names {' '.join(unreadable[:4])}")
+    if not switched or not isolation:
+        raise Failure(f"{upf}: no switched domain or no isolation strategy")
 
-    # names against the design, in a fresh OpenROAD session on the hand-off netlist
+    # names and connections in a fresh OpenROAD session on the netlist
     os.makedirs(options.build, exist_ok=True)
-    queries = {"instance": sorted({element for elements in domains.values() for element in elements if element != "."}
-                                  | {element for _, elements, _, _ in isolation.values() for element in elements}),
-               "signal": sorted({signal for _, _, signals, _ in isolation.values() for signal in signals}),
-               "cell": sorted(interface_cells)}
     lines = link_lines("wqf_top", folder, "slow", options.seq)
-    lines.append("proc so_report {kind name found} { puts \"HANDOFF_UPF $kind $name $found\" }")
-    for name in queries["instance"]:
-        lines.append(f"so_report instance {name} [llength [get_cells -quiet {{{name}}}]]")
-    for name in queries["signal"]:
-        lines.append(f"so_report signal {name} [expr {{[llength [get_nets -quiet {{{name}}}]] + "
-                     f"[llength [get_pins -quiet {{{name}}}]]}}]")
-    for name in queries["cell"]:
-        lines.append(f"so_report cell {name} [llength [get_lib_cells -quiet */{name}]]")
-    # isolation cells: every output of a switched instance must load only clamp cells
-    for domain, elements, signals, value in isolation.values():
-        for element in elements:
-            lines.append(
-                f"foreach pin [get_pins -quiet {{{element}/*}}] {{ if {{[get_property $pin direction] ne \"output\"}} continue; "
-                "set net [get_nets -quiet -of_objects $pin]; if {$net eq \"\"} { so_report open [get_full_name $pin] 0; continue }; "
-                "so_report output [get_full_name $pin] 1; "
-                "foreach load [get_pins -quiet -of_objects $net -filter \"direction==input\"] { "
-                "so_report load [get_full_name $pin] [get_property [get_cells -of_objects $load] ref_name] } }")
+    lines.append("""proc so_find {label name types forms} {
+  set found {}
+  set what none
+  foreach type $types {
+    foreach form $forms {
+      switch $type {
+        pin { set objects [get_pins -quiet $form] }
+        instance { set objects [get_cells -quiet $form] }
+        net { set objects [get_nets -quiet $form] }
+      }
+      foreach object $objects { lappend found [get_full_name $object]; set what $type }
+    }
+    if {$found ne ""} break
+  }
+  puts "HANDOFF_UPF\\t$label\\t$name\\t$what\\t[join [lsort -unique $found] \\t]"
+}
+# the net on a pin, empty when the pin is unconnected
+proc so_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+proc so_trace {net} {
+  global so_traced
+  set first [get_full_name $net]
+  if {[info exists so_traced($first)]} { return $so_traced($first) }
+  set chain [list $first]
+  while {[llength $chain] < 64} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} { lappend chain "[llength $drivers] drivers"; break }
+    set cell [get_cells -of_objects $drivers]
+    set ref [get_property $cell ref_name]
+    lappend chain "$ref [get_full_name $cell]"
+    if {![regexp {^(BUFx|HB|INVx)} $ref]} { break }
+    set net [so_net [get_pins -of_objects $cell -filter "direction==input"]]
+    if {$net eq ""} { lappend chain "open"; break }
+    lappend chain [get_full_name $net]
+  }
+  set so_traced($first) $chain
+  return $chain
+}""")
+    lines.append(f"set so_interface [list {tcl_list(sorted(interface_cells))}]")
+    lines.append("""proc so_outputs {instance} {
+  global so_interface
+  foreach pin [get_pins -quiet -of_objects [get_cells $instance]] {
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name $pin]
+    set net [so_net $pin]
+    set loads {}
+    if {$net ne ""} { set loads [get_pins -quiet -of_objects $net -filter "direction==input"] }
+    puts "HANDOFF_UPF\\toutput\\t$name\\t$instance\\t[llength $loads]"
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      set ref [get_property $cell ref_name]
+      puts "HANDOFF_UPF\\tload\\t$name\\t$ref"
+      if {[lsearch -exact $so_interface $ref] < 0} continue
+      foreach enable [get_pins -of_objects $cell -filter "direction==input"] {
+        if {$enable eq $load} continue
+        set enable_net [so_net $enable]
+        set chain [expr {$enable_net eq "" ? "open" : [join [so_trace $enable_net] \\t]}]
+        puts "HANDOFF_UPF\\tenable\\t$name\\t$ref\\t[get_full_name $enable]\\t$chain"
+      }
+    }
+  }
+}""")
+    for name in sorted({name for elements in domains.values() for name in elements if name != "."}):
+        lines.append(f"so_find instance {{{name}}} instance [list {tcl_list(netlist_forms(name))}]")
+    for name in sorted({element for strategy in isolation.values() for element in strategy["elements"]}):
+        lines.append(f"so_find element {{{name}}} {{pin instance}} [list {tcl_list(netlist_forms(name))}]")
+    for name in sorted({strategy["signal"][0] for strategy in isolation.values()}):
+        lines.append(f"so_find signal {{{name}}} net [list {tcl_list(netlist_forms(name))}]")
+    for name in sorted(interface_cells):
+        lines.append(f"puts \"HANDOFF_UPF\\tcell\\t{name}\\t[llength [get_lib_cells -quiet */{name}]]\"")
+    for name in switched:
+        lines.append(f"foreach instance [get_cells -quiet [list {tcl_list(netlist_forms(name))}]] "
+                     "{ so_outputs [get_full_name $instance] }")
     lines.append("puts HANDOFF_UPF_DONE")
     script = os.path.join(options.build, "upf.tcl")
     with open(script, "w") as stream:
@@ -637,61 +746,153 @@ def check_upf(options):
     status, log = openroad(script, os.path.join(options.build, "upf.log"), options.threads)
     if status != 0 or "HANDOFF_UPF_DONE" not in log:
         raise Failure(f"openroad exit {status} before the end, see {options.build}/upf.log: " + " ".join(log[-3:]))
+
+    resolved = {}
+    outputs = {}
     loads = {}
+    enables = {}
     for line in log:
-        if not line.startswith("HANDOFF_UPF "):
+        if not line.startswith("HANDOFF_UPF\t"):
             continue
-        _, kind, name, found = line.split(" ", 3)
-        if kind in ("instance", "signal", "cell") and found == "0":
-            problems.append(f"{kind} {name} is not in the design")
-        elif kind == "open":
-            problems.append(f"switched output {name} is unconnected")
+        fields = line.split("\t")[1:]
+        kind = fields[0]
+        if kind in ("instance", "element", "signal"):
+            resolved[(kind, fields[1])] = (fields[2], [name for name in fields[3:] if name])
+        elif kind == "cell":
+            if fields[2] == "0":
+                problems.append(f"interface cell {fields[1]} is not in the libraries")
         elif kind == "output":
-            loads.setdefault(name, set())
+            outputs[fields[1]] = (fields[2], int(fields[3]))
         elif kind == "load":
-            loads.setdefault(name, set()).add(found)
-    unloaded = sorted(pin for pin, cells in loads.items() if not cells)
+            loads.setdefault(fields[1], []).append(fields[2])
+        elif kind == "enable":
+            enables.setdefault(fields[1], []).append((fields[2], fields[3], fields[4:]))
+        else:
+            raise Failure(f"cannot read the line '{line}' of {options.build}/upf.log")
+    for (kind, name), (what, found) in sorted(resolved.items()):
+        noun = "isolation signal" if kind == "signal" else kind
+        if not found:
+            problems.append(f"{noun} {name} is not in the design")
+        elif len(found) > 1:
+            problems.append(f"{noun} {name} matches {len(found)} objects: {' '.join(found[:3])}")
+    if not outputs:
+        problems.append(f"no output of the switched instances {' '.join(switched)} in the design")
+
+    # every switched output with a load is covered by exactly one strategy
+    covered = {}
+    for strategy_name, strategy in isolation.items():
+        for element in strategy["elements"]:
+            what, found = resolved.get(("element", element), ("none", []))
+            if len(found) != 1:
+                continue
+            if what == "pin":
+                if found[0] not in outputs:
+                    problems.append(f"{strategy_name}: element {element} is not an output of a switched instance")
+                    continue
+                if not outputs[found[0]][1]:
+                    problems.append(f"{strategy_name}: element {element} loads nothing, so it has no isolation cell")
+                covered.setdefault(found[0], []).append(strategy_name)
+            else:
+                pins = [pin for pin, (instance, _) in outputs.items() if instance == found[0]]
+                if not pins:
+                    problems.append(f"{strategy_name}: element {element} is not a switched instance")
+                for pin in pins:
+                    covered.setdefault(pin, []).append(strategy_name)
+    used = sorted(pin for pin, (_, count) in outputs.items() if count)
+    open_pins = sorted(pin for pin, (_, count) in outputs.items() if not count)
+    uncovered = [pin for pin in used if pin not in covered]
+    if uncovered:
+        problems.append(f"{len(uncovered)} switched outputs are in no strategy, for example {' '.join(uncovered[:3])}")
+    twice = [pin for pin in used if len(covered.get(pin, [])) > 1]
+    if twice:
+        problems.append(f"{len(twice)} switched outputs are in more than one strategy, for example {twice[0]} in "
+                        + " ".join(covered[twice[0]]))
+
     # a cell other than the clamp on a switched output sits in the always-on domain with a floating input
     others = {}
-    for pin, cells in loads.items():
-        for cell in cells - interface_cells:
+    for pin in used:
+        for cell in set(loads.get(pin, [])) - interface_cells:
             others.setdefault(cell, set()).add(pin)
     if others:
         count = len({pin for pins in others.values() for pin in pins})
         problems.append(f"{count} switched outputs load other cells than {' '.join(sorted(interface_cells))}: "
                         + ", ".join(f"{cell} on {len(pins)} (for example {sorted(pins)[0]})"
                                     for cell, pins in sorted(others.items(), key=lambda item: -len(item[1]))))
+    bare = [pin for pin in used if pin not in enables]
+    if bare:
+        problems.append(f"{len(bare)} switched outputs reach no isolation cell, for example {bare[0]}")
+
+    # each strategy's signal drives the enable of every isolation cell on its outputs
+    cells = 0
+    buffered = 0
+    wrong = {}
+    for pin in used:
+        for strategy_name in covered.get(pin, [])[:1]:
+            strategy = isolation[strategy_name]
+            signal = strategy["signal"][0]
+            targets = set(resolved.get(("signal", signal), ("none", []))[1])
+            for ref, enable, chain in enables.get(pin, []):
+                cells += 1
+                function = [entry for entry in ISOLATION_FUNCTIONS if entry[0].match(ref)]
+                if not function:
+                    wrong.setdefault(strategy_name, []).append(f"{ref} at {enable} is neither an AND2 nor an OR2")
+                    continue
+                _, clamp, active = function[0]
+                nets = chain[0::2]
+                steps = chain[1::2]
+                reached = [index for index, net in enumerate(nets) if net in targets]
+                if not reached:
+                    route = " from ".join(f"{nets[index]} ({steps[index]})" if index < len(steps) else nets[index]
+                                          for index in range(len(nets)))
+                    wrong.setdefault(strategy_name, []).append(f"{enable} of {pin} comes from {route}, not {signal}")
+                    continue
+                path = steps[:reached[0]]
+                inverters = sum(1 for step in path if step.startswith("INVx"))
+                if path:
+                    buffered += 1
+                level = active if inverters % 2 == 0 else {"low": "high", "high": "low"}[active]
+                if strategy["sense"][0] != level or strategy["clamp"][0] != clamp:
+                    wrong.setdefault(strategy_name, []).append(
+                        f"{enable} of {pin} isolates with {signal} {level} through {inverters} inverters and clamps "
+                        f"to {clamp}, the strategy says sense {strategy['sense'][0]}, clamp {strategy['clamp'][0]}")
+    for strategy_name, messages in sorted(wrong.items()):
+        problems.append(f"{strategy_name}: {len(messages)} isolation cells are not enabled by its signal as it "
+                        f"says: {messages[0]}")
 
     # supplies against the netlist with supply pins
     pg = os.path.join(folder, "wqf_top.pg.v")
-    ports = netlist_ports(pg, "wqf_top")
-    for port in supply_ports:
-        if port not in ports:
-            problems.append(f"supply port {port} is not a port of {os.path.basename(pg)}")
-    with open(pg) as stream:
-        text = stream.read()
-    for domain, (power, ground) in domain_supply.items():
-        for element in domains.get(domain, []):
-            if element == ".":
-                continue
-            match = re.search(r"^\s*\S+\s+\\?" + re.escape(element) + r"\s*\((.*?)\);", text, flags=re.M | re.S)
-            if not match:
-                problems.append(f"instance {element} is not in {os.path.basename(pg)}")
-                continue
-            pins = dict(re.findall(r"\.(\w+)\(\s*\\?([\w\[\]]+)\s*\)", match.group(1)))
-            supplies = {pin: net for pin, net in pins.items() if net in supply_nets | supply_ports}
-            if sorted(set(supplies.values())) != sorted({power, ground}):
-                problems.append(f"{element} is on {' '.join(sorted(set(supplies.values()))) or 'no supply'}, "
-                                f"its domain {domain} on {power} and {ground}")
+    if options.rtl:
+        supplies_note = "supplies not checked, since the netlist has no supply pins (--rtl)"
+    else:
+        supplies_note = f"supplies of the switched instances as their domains in {os.path.basename(pg)}"
+        ports = netlist_ports(pg, "wqf_top")
+        for port in supply_ports:
+            if port not in ports:
+                problems.append(f"supply port {port} is not a port of {os.path.basename(pg)}")
+        with open(pg) as stream:
+            text = stream.read()
+        for domain, (power, ground) in domain_supply.items():
+            for element in domains.get(domain, []):
+                if element == ".":
+                    continue
+                match = re.search(r"^\s*\S+\s+\\?" + re.escape(element) + r"\s*\((.*?)\);", text, flags=re.M | re.S)
+                if not match:
+                    problems.append(f"instance {element} is not in {os.path.basename(pg)}")
+                    continue
+                pins = dict(re.findall(r"\.(\w+)\(\s*\\?([\w\[\]]+)\s*\)", match.group(1)))
+                supplies = {pin: net for pin, net in pins.items() if net in supply_nets | supply_ports}
+                if sorted(set(supplies.values())) != sorted({power, ground}):
+                    problems.append(f"{element} is on {' '.join(sorted(set(supplies.values()))) or 'no supply'}, "
+                                    f"its domain {domain} on {power} and {ground}")
     if problems:
         raise Failure(f"{upf}: " + "; ".join(problems[:8]) + (f"; and {len(problems) - 8} more" if len(problems) > 8 else ""))
-    switched = sum(len(elements) for _, elements, _, _ in isolation.values())
     return (f"{len(commands)} commands: {len(domains)} domains, {len(supply_nets)} supply nets, "
             f"{sum(len(states) for states in port_states.values())} port states, {len(isolation)} isolation strategies; "
-            f"every name found in the hand-off netlist, {len(loads) - len(unloaded)} outputs of {switched} switched "
-            f"instances load only "
-            f"{' '.join(sorted(interface_cells))} and {len(unloaded)} are left open at the top, supplies of the switched "
-            f"instances as their domains in {os.path.basename(pg)}")
+            f"every name found in the netlist; {len(used)} switched outputs each in "
+            f"exactly one strategy and loading only the {len(interface_cells)} interface cells, "
+            f"{len(open_pins)} left open; "
+            f"each strategy's signal drives the enables of its {cells} isolation cells with its sense and clamp "
+            f"value ({buffered} through buffers or inverters); {supplies_note}")
 
 
 parser = argparse.ArgumentParser(description="read-back checks of the hand-off views")
@@ -719,6 +920,9 @@ liberty.add_argument("--lib", action="append", required=True, help="corner=file"
 liberty.add_argument("--netlist", required=True)
 upf = commands.add_parser("upf")
 upf.add_argument("--folder", required=True)
+upf.add_argument("--upf", help="power intent to check, by default the folder's wqf_top.upf")
+upf.add_argument("--rtl", action="store_true",
+                 help="the folder holds a netlist of the RTL or of synthesis, without supply pins")
 upf.add_argument("--build", required=True)
 upf.add_argument("--seq", required=True, help="folder of the sequential Liberty copies")
 upf.add_argument("--threads", type=int, default=1)
