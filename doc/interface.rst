@@ -234,7 +234,9 @@ and one more WQE, always of another slice, can wait behind it. When
 (``RET_CREDITS``). Each ``ret_valid`` cycle spends one, and each cycle with
 ``ret_credit`` high returns one. A ``ret_valid`` without a credit is a protocol
 error whose outcome is undefined. The transmit pipeline must reset its credit
-count with ``rst_n``.
+count with ``rst_n``. After a core reset the transmit pipeline sends no retire
+before the first cycle in which ``hcpl_ready`` is high, because a retire sent
+while the retire router is still in reset is lost with its credit.
 
 A retire with ``ret_valid`` high in cycle t lowers the unretired count of its
 queue pair from cycle t+6. It passes the retire input register, the retire
@@ -247,8 +249,20 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 all four until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one
 ``reg_clk`` cycle per access and carries ``reg_rdata`` and ``reg_err``. The
 master may keep ``reg_req`` high in the cycle after the acknowledge to start
-the next access, with new fields. ``reg_ack`` is never given while either
-reset is active.
+the next access, with new fields. ``reg_ack`` is low from the second
+``reg_clk`` edge after ``rst_reg_n`` asserts until the reset ends. At the
+first edge the front end's registers take either their reset or their next
+state, because the synchronized reset falls asynchronously to ``reg_clk``. An
+acknowledge that rose before a reset asserted stays high until the next
+``reg_clk`` edge.
+
+An access in flight when ``rst_n`` asserts is acknowledged once. If the
+front end took the core's response before the reset asserted, ``reg_ack`` can
+rise at one of the first three ``reg_clk`` edges after the assertion, with the
+read data and error flag of that response. An access that is not acknowledged
+at those edges is carried out by the core after the reset ends, on the reset
+register values, and acknowledged then. ``reg_ack`` does not rise between
+those three edges and the end of the core reset.
 
 Requests
 ~~~~~~~~
@@ -274,8 +288,9 @@ Tags
 
 Each slice owns 64 tags, ``tag[7:6]`` being the slice. Local tags 0 to 31 are
 WQE reads, one for each cache chunk (the local tag is the chunk number), and
-local tags 32 to 63 are the slice's poll slots. A tag is outstanding from its
-request until its last beat. The block never reuses an outstanding tag.
+local tags 32 to 63 are the slice's poll slots. A tag is outstanding from the
+first cycle in which its request is presented at ``hreq_*`` until its last
+beat. The block never reuses an outstanding tag.
 
 A beat whose tag is not outstanding is dropped and counted in
 ``UNKNOWN_BEATS``. A beat whose tag was outstanding when its slice entered
@@ -332,8 +347,9 @@ Register map
 
 Registers are 32 bits at byte addresses. Unlisted addresses read 0 and set
 ``reg_err``, and writes to them are ignored with ``reg_err`` set. Writes to
-read-only registers are ignored with ``reg_err`` set. Every register resets
-with ``rst_n`` to the value given.
+read-only registers are ignored with ``reg_err`` set. Bits outside a
+register's fields read 0 and are ignored on write. Every register resets with
+``rst_n`` to the value given.
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +423,12 @@ with ``rst_n`` to the value given.
      - ``CPL_ERRORS``
      - RO
      - 0
-     - completion beats with nonzero status, saturating
+     - completion beats with nonzero status, stale and unknown beats included, saturating
    * - 0x04C
      - ``RET_DROPS``
      - RO
      - 0
-     - retire messages dropped while a slice drains, saturating
+     - retire messages dropped while their slice is in reset or draining, ``ret_count`` 0 included, saturating
 
 ``DB_BASE`` is 8 KB aligned, so the producer record of queue pair ``n`` lies at
 ``{DB_BASE[63:13], n[9:0], 3'b000}``.
@@ -457,7 +473,8 @@ Context word
      - sweeps left before the next poll
    * - ``[108]``
      - ``enable``
-     - queue pair is polled
+     - queue pair is polled and fetched. While it is clear, a poll completion
+       records ``last_pi`` and fetches nothing, and ``waiting`` is cleared
    * - ``[109]``
      - ``poll_out``
      - a poll is outstanding
@@ -622,20 +639,25 @@ in reset. A slice follows its
 top's slice reset register and the slice's own two reset registers (see Slice
 ports). No port accepts a transfer while the logic behind it is in reset:
 ``hcpl_ready``, ``hreq_valid``, ``wqe_valid`` and ``ret_credit`` stay low
-during core reset, and ``reg_ack`` stays low while either reset is active.
+during core reset. ``reg_ack`` is low from the second ``reg_clk`` edge after
+``rst_reg_n`` asserts until that reset ends, an acknowledge that rose before a
+reset asserted stays high until the next ``reg_clk`` edge, and an access in
+flight at a core reset is acknowledged as Handshakes gives.
 
 A core reset alone leaves the register front end running. An access in flight
-is not acknowledged during the reset, and is carried out after it ends, on the
-reset register values. The host controller must complete or cancel every
-outstanding read, and the transmit pipeline must drain its retires and reset
-its credits, before ``rst_n`` is released. After every core reset software
-runs the power-up sequence below.
+is acknowledged once, either with the response that the front end took before
+``rst_n`` asserted or after the reset ends, when the core has carried it out
+on the reset register values (see Handshakes). The host controller must
+complete or cancel every outstanding read, and the transmit pipeline must
+drain its retires and reset its credits, before ``rst_n`` is released. After
+every core reset software runs the power-up sequence below.
 
 A register port reset alone abandons the access in flight without an
 acknowledge. A write in flight may or may not have taken effect. The core
 domain returns its side of the crossing to idle by itself, and the port
 accepts the next access once it has, within 8 ``reg_clk`` cycles of the end of
-the reset. Core traffic is not disturbed.
+the reset. The master may raise ``reg_req`` in any cycle after the reset ends,
+and the port takes the access once it is idle. Core traffic is not disturbed.
 
 A slice reset by ``SLICE_RESET`` makes the top mark every
 outstanding tag of that slice stale, flush that slice's entries in the request
@@ -643,8 +665,9 @@ arbiter and the WQE merge, and take the unretired reads and atomics that the
 slice has sent out as stale. While the slice is in reset, and after it until
 no stale tag and no stale retire is left, the top holds its requests and WQEs,
 and drops retires for it (each lowering the stale count by ``ret_count``).
-``SLICE_STATUS`` shows this as draining. The slice runs on for the four
-cycles before its reset takes effect. Requests and WQEs that it sends then are
+``SLICE_STATUS`` shows draining while stale tags or stale retires are left.
+The slice runs on for the four cycles before its reset takes effect. Requests
+and WQEs that it sends then are
 dropped with the flushed entries, and a WQE of the slice that waits in the WQE
 output buffer behind another slice's WQE is dropped as well. A WQE of the
 slice already presented at ``wqe_*`` stays until it is taken, and a read or

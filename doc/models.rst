@@ -269,11 +269,14 @@ silent, and each is a rule of the specification.
      - Operations enter the pipeline in the order error update, poll
        completion, prefetch advance, register write, sweep visit.
    * - P3
-     - A poll completion that shows new work takes a chunk in its write cycle
-       only when no queue pair waits, a chunk is free, the queue pair is below
-       ``CHUNK_CAP``, it holds or can take a resident entry and a request
-       place is free. Otherwise it records the producer index and sets
-       ``waiting``.
+     - A poll completion that shows new work for an enabled queue pair that
+       is not in error takes a chunk in its write cycle only when no queue
+       pair waits, a chunk is free, the queue pair is below ``CHUNK_CAP``, it
+       holds or can take a resident entry and a request place is free.
+       Otherwise it records the producer index and sets ``waiting``. For a
+       queue pair that is disabled or in error it records the producer index,
+       fetches nothing and clears ``waiting``. The model leaves ``waiting`` of
+       a disabled queue pair as it is.
    * - P4
      - A free chunk goes to the next waiting queue pair in round-robin order
        together with a resident entry, where needed, and a request place. The

@@ -75,13 +75,14 @@ Slice
 Poll engine
 ~~~~~~~~~~~
 
-The poll engine visits the 256 QPs of its slice in turn, one visit each
-``SWEEP_GAP`` cycles. One sweep takes 256 × 16 = 4,096 cycles at the default
-and minimum gap of 16. A visit is one context operation. It lowers the
-skip count of the QP by one, down to zero. At zero it sends a poll if the QP
-is enabled, not in error and has no poll outstanding, and if a poll slot and a
-place in the request queue are free. A QP that finds no free slot keeps its
-zero count and is polled at a later visit.
+The poll engine visits the 256 QPs of its slice in turn, in ascending order of
+local QP number, one visit each ``SWEEP_GAP`` cycles. One sweep takes
+256 × 16 = 4,096 cycles at the default and minimum gap of 16. A visit is one
+context operation. A visit to a QP that is enabled, not in error and has no
+poll outstanding lowers a skip count above 1 by one. At 1 or 0 it sends a poll
+and sets the count to 0 if a poll slot and a place in the request queue are
+free. Otherwise it leaves the word as it is, and the QP is polled at a later
+visit. A visit to any other QP leaves its word as it is.
 
 An empty poll raises the backoff exponent by one, up to ``BACKOFF_CAP``, and
 sets the skip count to ``2**backoff_exp`` sweeps. A poll that shows new work
@@ -108,11 +109,12 @@ Context pipeline
 
 The context of the 256 QPs is one single-ported 256x128 SRAM
 (``wqf_ctx_ram``), laid out as given in Interface, Context word. An operation
-is a read-modify-write over two cycles. The address is registered into the
-SRAM at the first edge, the word is modified in the following cycle and
-written back at the second edge. The pipeline therefore starts at most one
-operation in two cycles, and each operation reads the result of the one before
-it without a bypass.
+is a read-modify-write over three cycles. The address is registered into the
+SRAM at the first edge, the word read is registered at the second, and the new
+word is computed from that register and written back at the third. The word
+is registered before any decision is taken on it, to meet the clock. The
+pipeline starts one operation every three cycles, and each operation reads the
+result of the one before it without a bypass.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +140,21 @@ it without a bypass.
      - one a register access
      - one 32-bit word
 
-When the pipeline can start an operation, it takes the first source that has
-one, in the order poll completion, error update, sweep visit, register access,
-chunk grant and prefetch advance. Poll completions come first because they
-carry the latency path. An operation reads its word, registers it in the next
-cycle and computes and writes the new word in the third, so the pipeline
-starts one operation every three cycles. The load is 1/16 + 1/16 + 3/16 =
-0.31 operations a cycle against a capacity of 0.33, a margin of only 6%,
-and reads of fewer than four WQEs raise the prefetch share. The third cycle
-was added to meet the clock (the decisions used to follow the SRAM's output
-in the same cycle), and the thin margin is a known weakness of the present
-RTL: overlapping the read of the next operation with the write of the last
-one, for a different queue pair, would restore a capacity of 0.5. The prefetch figure is that of a slice that
-takes the whole fill bandwidth of the block, 0.75 WQEs a cycle in reads of
-four. A queue pair alone in the waiting set, with chunks free and room under
-``CHUNK_CAP``, is granted a chunk every four cycles, and each sweep visit in
-between delays the next grant by two cycles, which meets that figure. After its reset the slice writes all 256 words to zero, one a cycle, and
-then raises ``stat_ready``.
+When the pipeline can start an operation, it takes the first source that can
+start, in the order error update, poll completion, chunk grant or prefetch
+advance, register access, sweep visit. A poll completion or a chunk grant can
+start only while a place in the request queue is free. Poll completions follow
+only the rare error update, because they carry the latency path. The load is
+1/16 + 1/16 + 3/16 = 0.31 operations a cycle against a capacity of 0.33, a
+margin of only 6%, and reads of fewer than four WQEs raise the prefetch share.
+Overlapping the read of the next operation with the write of the last one, for
+a different queue pair, would give a capacity of 0.5. The prefetch figure is
+that of a slice that takes the whole fill bandwidth of the block, 0.75 WQEs a
+cycle in reads of four. A queue pair alone in the waiting set, with chunks
+free and room under ``CHUNK_CAP``, is granted a chunk every four cycles, and
+each sweep visit in between delays the next grant by two cycles, which meets
+that figure. After its reset the slice writes all 256 words to zero, one a
+cycle, and then raises ``stat_ready``.
 
 A poll completion with new work makes the first read of that work in its own
 operation. It compares ``last_pi`` with ``fetch_idx``, allocates the chunk and
@@ -350,12 +350,13 @@ Request arbiter
 
 Each slice has a request buffer of ``REQ_CREDITS`` entries in the top, which
 also serves as the arbiter input register. The arbiter chooses among the
-slices with a request in round-robin order. The winning entry writes its tag
-table entry, sets its bit in the 256-bit outstanding vector, returns the credit
-of the slice and moves into the host request output register, which holds
-until ``hreq_ready`` takes it. ``hreq_ready`` reaches only that register's
-load enable and the buffer pop, because 400 ps of its cycle are spent outside
-the block.
+slices with a request in round-robin order. The winning entry returns the
+credit of the slice and moves into the host request output register, which
+holds until ``hreq_ready`` takes it. In the first cycle in which the request is
+presented at ``hreq_*``, its tag table entry is written from that register and
+its tag is marked in the 256-bit outstanding vector. ``hreq_ready`` reaches
+only that register's load enable and the buffer pop, because 400 ps of its
+cycle are spent outside the block.
 
 The top forms the poll addresses as ``{DB_BASE[63:13], qpn[9:0], 3'b000}`` with
 a length of 8 bytes. ``DB_BASE`` is a top register and is 8 KB aligned. The
@@ -407,9 +408,10 @@ in each cycle out of core reset, because no slice can refuse a beat.
 
 A beat whose tag is not outstanding is dropped and counted in
 ``UNKNOWN_BEATS``. A beat on a stale tag is dropped and counted in
-``STALE_BEATS``, and its last beat frees the tag. A beat with a nonzero status
-is counted in ``CPL_ERRORS`` and passed to the slice, which applies the error
-rule. The last beat of a tag clears its outstanding bit.
+``STALE_BEATS``, and its last beat frees the tag. Every beat with a nonzero
+status is counted in ``CPL_ERRORS``, stale and unknown beats included. Such a
+beat on a live tag is passed to the slice, which applies the error rule. The
+last beat of a tag clears its outstanding bit.
 
 The data bus runs around the notch to the far slice (``u_slice0``). One spare
 register stage is allowed on the branch toward that slice, between the
@@ -500,7 +502,7 @@ a stale retire count. While the slice is in reset, and after it until no stale
 tag is left and the stale retire count is zero, the top holds its requests and
 its WQEs and drops its retires. Each dropped retire lowers the stale count by
 ``ret_count`` and is counted in ``RET_DROPS``. ``SLICE_STATUS`` shows the slice
-as draining.
+as draining while stale tags or stale retires are left.
 
 The slice reuses its tags and QPs after its reset. A late beat on a reused
 chunk tag would fill the chunk of another QP, and a retire from before the
@@ -532,12 +534,33 @@ Register port
 The front end on ``reg_clk`` takes an access, holds its fields and raises a
 request level. The level crosses to ``clk`` through ``wqf_sync``, the core side
 carries out the access on the register file and returns the read data and error
-flag with an acknowledge level, which crosses back through ``wqf_sync``. The
-fields and the response hold still while their level is up. The multi-bit paths
-of the crossing therefore carry no synchronizer and are bounded with
-``set_max_delay`` at one ``clk`` period (1.0 ns) in both directions. With a
-two-flop synchronizer in each direction, one access takes at least two
-``reg_clk`` cycles and two ``clk`` cycles beyond the register file itself.
+flag with a response level, which crosses back through ``wqf_sync``. The fields
+hold still while the request is up, and the response and its data hold still
+while the response is up, except that a core reset clears them one ``clk`` edge
+after ``rst_n`` asserts. The multi-bit paths of the crossing therefore carry no
+synchronizer and are bounded with ``set_max_delay`` at one ``clk`` period
+(1.0 ns) in both directions.
+
+The front end learns of a core reset from ``core_ready``, the output of a
+``wqf_reset_sync`` on ``reg_clk`` whose clear is ``rst_n``
+(``u_core_ready_sync`` in ``wqf_top``). ``core_ready`` falls asynchronously to
+``reg_clk``, so it passes a ``wqf_sync`` of its own in the front end
+(``u_core_sync``), and every flop of the front end takes one value of it at
+each edge. The front end takes the read data and error flag at the edge where
+it sees the response with the core out of reset, and raises ``reg_ack`` three
+``reg_clk`` edges later, only if the synchronized ``core_ready`` stayed high at
+each of those three edges. A core reset clears the response no earlier than
+``rst_n`` asserts, and ``core_ready`` falls within the 1 ns that bounds the
+reset input. If the data was taken after the clearing, the synchronizer's
+first stage therefore samples ``core_ready`` low at the next edge, and the
+synchronized value is low at the third edge at the latest, even after a
+metastable first stage. Data taken from a response that the reset has cleared
+is never acknowledged. When the synchronized ``core_ready`` falls during the
+wait, the taken data is dropped, the request stays up and the core carries
+the access out after its reset. Interface, Handshakes gives what the master
+sees. With a two-flop synchronizer in each direction and the wait of three
+edges, one access takes at least five ``reg_clk`` cycles and two ``clk``
+cycles beyond the register file itself.
 
 The register file, its reset values and the meaning of each field are given
 in Interface, Register map. ``CLAMP`` and ``SLICE_RESET`` reset to 1, and each
@@ -558,11 +581,17 @@ Each slice output bit passes one ``AND2x2_ASAP7_75t_R`` in the always-on
 domain before it reaches top logic, with clamp value 0. The flow may size a
 clamp or change its threshold voltage, which keeps its function; the power
 intent names every ``AND2`` of the kit's R, L and SL libraries as an isolation
-cell. The enable of slice
-``s`` is ``scan_mode ? scan_slice_off : CLAMP[s]``. The register bit is a scan
-flop that changes with each shift cycle and cannot be the enable in test
-mode. The clamp cells and their enable nets have fixed instance names, because
-the ``func_off`` and ``shift_off`` constraints set case analysis on them.
+cell. The clamps of a slice form groups of at most 66 cells (11 groups a
+slice). Each group has its own copy of ``CLAMP[s]``, registered one ``clk``
+cycle later, and its own enable net ``pass``, the inverse of
+``scan_mode ? scan_slice_off : copy``, which drives only that group's gates.
+``pass`` low isolates in every mode. The register bit and its copies are scan
+flops that change with each shift cycle, so they cannot be the enable in test
+mode. The power intent has one isolation strategy a group (44 in all), whose
+isolation signal is the group's ``pass`` net with sense low. The clamp cells
+and their enable nets have fixed instance names, because the ``func_off`` and
+``shift_off`` constraints set case analysis on them. ``stat_qp_error`` is not
+used at the top and has no clamp.
 
 .. list-table::
    :header-rows: 1
@@ -574,14 +603,14 @@ the ``func_off`` and ``shift_off`` constraints set case analysis on them.
      - 88
    * - ``wqe_valid``, ``wqe_qp``, ``wqe_data``
      - 521
-   * - ``stat_ack``, ``stat_rdata``, ``stat_ready``, ``stat_qp_error``
-     - 35
+   * - ``stat_ack``, ``stat_rdata``, ``stat_ready``
+     - 34
    * - ``scan_out``
      - 8
    * - total a slice
-     - 652
+     - 651
 
-The four slices need 2,608 clamp cells, about 230 µm² at 0.087 µm² each.
+The four slices need 2,604 clamp cells, about 227 µm² at 0.087 µm² each.
 
 Ordering rules
 --------------
@@ -859,10 +888,10 @@ leaves reset two cycles after its ``rst_n`` pin.
 The 8 cycles between the release of ``SLICE_RESET`` and the clearing of
 ``CLAMP`` cover the release through the slice reset register and the slice's
 two reset registers, 4 cycles, after which the outputs hold values driven
-from the reset state. Two separate register writes are at least 2
-``reg_clk`` and 2 ``clk`` cycles (10 ``clk`` cycles) apart, because each access
-crosses a two-flop synchronizer in each direction and ``reg_ack`` comes from a
-register. Software meets the rule by writing the two bits in separate accesses.
+from the reset state. Two separate register writes are at least 5
+``reg_clk`` and 2 ``clk`` cycles (22 ``clk`` cycles) apart, as given under
+Register port. Software meets the rule by writing the two bits in separate
+accesses.
 
 .. list-table::
    :header-rows: 1
@@ -988,8 +1017,10 @@ one ``VDDS`` rail, which drops only after all four slices have been drained,
 clamped and put in reset. ``CLAMP`` and ``SLICE_RESET`` are kept per
 slice so that one slice can be reset and brought back while the rail stays up.
 The UPF states both domains, the supplies, the isolation of the ``PD_SLICE``
-outputs by the clamps already in the RTL, and the two power states
-(all on, slices off). Signals from the top into an unpowered slice drive only
+outputs by the clamps already in the RTL, one strategy for each clamp group
+(see Clamps), and the two power states (all on, slices off). It is written by
+``upf/write_upf.py`` from a gate netlist of the RTL, which groups the slice
+outputs by the enable net of their clamp. Signals from the top into an unpowered slice drive only
 gate inputs and need no isolation.
 
 The resets are given in Interface, Resets, and the top side of a slice reset

@@ -49,6 +49,14 @@ else
   skipped=$((skipped + 1))
 fi
 
+# register port at a core reset, on the RTL mapped to gates
+step "register port at a core reset" make --no-print-directory reg-reset NETSIM_WORK=$work/sims
+step "register port check fails on the front end that takes core_ready as data" \
+  make --no-print-directory reg-reset-case NETSIM_WORK=$work/sims
+
+# power intent against the RTL netlist, and its check on the register bit's strategies
+step "power intent on the RTL netlist" make --no-print-directory upf-check UPF_CHECK=$work/upf_check
+
 # slice to placement, with its own checks
 step "slice flow to placement" make --no-print-directory slice-place SLICE_WORK=$work/wqf_slice
 step "slice floorplan check" make --no-print-directory slice-check SLICE_WORK=$work/wqf_slice
