@@ -128,6 +128,27 @@ and held chunks, and fail at once when given the mode.
      - Slice 1 drained, clamped and reset, context accesses to it, slice 3
        clamped in mid-traffic, a core reset with slices off, and power-up.
 
+Register port at a core reset
+-----------------------------
+
+A two-state simulation gives every register one value of a net at an edge, so
+it cannot show registers that take an asynchronous fall differently.
+``make reg-reset`` (``sim/reg_reset.py``) maps ``wqf_regs`` and the three
+reset synchronizers, wired as in ``wqf_top``, to kit cells and gives every
+register that ``core_ready`` reaches its own copy of the gates between them.
+Icarus then drops ``rst_n`` 50 ps before a ``reg_clk`` edge, and each copy sees
+the fall before that edge or 50 ps after it. Every choice is run for four
+loads or fewer, and otherwise all early, all late and each load alone on
+either side, with the fall before each of the eight edges up to the
+acknowledge of access 1. The sequence is a write of ``SWEEP_GAP`` (0x40), a
+read of ``ID`` (access 1), the core reset for 16 ``clk`` cycles, a write of
+0x80 (access 2) and a read of ``SWEEP_GAP`` (access 3). Each access must be
+acknowledged exactly once with its own data, access 3 must read 0x80, and
+``reg_ack`` must never be unknown or rise later than Interface, Handshakes
+allows. ``make reg-reset-case`` runs the same check with
+``tests/cases/reg_front_unsynced.sv``, a front end that takes ``core_ready``
+as data at its acknowledge edge, and expects it to fail. Both run in CI.
+
 Coverage and mutants
 --------------------
 

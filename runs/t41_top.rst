@@ -153,6 +153,10 @@ LVS, routing, levels, goals, the bench, mutants and the gate-level
 simulation. The static drop is t40's: VDD 1.51% (10.5 mV), VDDS 0.86%
 (6.0 mV), VSS 1.73% (12.1 mV); power 207.4 mW.
 
+After the Vt swap's two undo loops were merged into one procedure
+(814d1bb), the ECO stage was run again on t40's routed database (t40w, same
+settings): it changed the same 185 cells.
+
 Hand-off views on t40 and s14
 -----------------------------
 

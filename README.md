@@ -100,7 +100,13 @@ each slice (-271.5 ps in the flat run). 7309c05 gives the top's units away
 from the hub a register of their own for the core reset (-271.1 ps on t27's
 placement), and 1d2514f keeps the issue stage's stepped entry one-hot
 (-34.9 ps after s12's tree). Latencies that moved are in the interface
-chapter.
+chapter. 4aa355a repairs the register port at a core reset: the front end
+took `core_ready`, which falls asynchronously, as data in its acknowledge
+branch, so one access could be acknowledged twice and the next write lost.
+It now takes `core_ready` through a synchronizer of its own and acknowledges
+a response three `reg_clk` edges after taking its data, so an access takes
+five `reg_clk` cycles and two `clk` cycles beyond the register file (before:
+two and two).
 
 ## Building and testing
 
@@ -111,9 +117,16 @@ movable macros and open supplies, the floorplan and scan check,
 `signoff run --early` on the placed slice and on the synthesized top, the
 top's flow to its floorplan with the outline check (which is seen to fail on
 run t23's 17% notch), and the hand-off and IR map checks on their bad inputs.
+It also runs `make reg-reset`, a gate-level simulation of the register port
+with a core reset at the acknowledge edge, in which each register that
+`core_ready` reaches takes its fall before or after the edge (seen to fail on
+a front end that takes `core_ready` as data), and `make upf-check`, which
+checks on a gate netlist of the RTL that each isolation strategy's signal
+enables every clamp that it covers (seen to fail on strategies that name the
+`CLAMP` register bit).
 It ends with a line `N passed, N failed`.
 
-Other targets: `make sim` (the twelve bench runs), `make model-check` (the
+Other targets: `make sim` (the twelve bench runs; it fails at present, since the runs took 43.7 s together at 23d4468 with a layout run beside them, over its 40 s budget, after each register access grew by three `reg_clk` cycles), `make model-check` (the
 Python reference model on the bench's trace), `make model` (the Murphi
 models, outside CI), `make own-sims` (four-state reset, power-down and scan
 shift simulations). Each level's flow runs by stage, and a stage runs again
@@ -164,7 +177,7 @@ output; nothing in it is committed.
 | `doc/` | specification, interface, review table, model checking, integration notes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hooks and floorplan generators |
-| `upf/` | power intent |
+| `upf/` | power intent, written by `upf/write_upf.py` from the RTL |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records and layout pictures |
