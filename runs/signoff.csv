@@ -1,8 +1,8 @@
 name,figure,value
 wqf_slice,bench_host_read_latency_cycles,256
 wqf_slice,bench_poll_to_request_cycles,12
-wqf_slice,bench_power_from_ns,71671.5
-wqf_slice,bench_power_to_ns,71927.5
+wqf_slice,bench_power_from_ns,97835.5
+wqf_slice,bench_power_to_ns,98091.5
 wqf_slice,bench_wqe_per_kcycle,1000
 wqf_slice,cell_area_um2,6604.91
 wqf_slice,core_area_um2,26069.3
@@ -11,7 +11,7 @@ wqf_slice,excepted_endpoints,0
 wqf_slice,exceptions,2
 wqf_slice,hold_slack_ns,0.005723
 wqf_slice,period_ns,1
-wqf_slice,power_mw,37.9022
+wqf_slice,power_mw,37.8733
 wqf_slice,setup_slack_ns,0.011397
 wqf_slice,synth_cells,44735
 wqf_slice,timed_endpoints,32578

@@ -18,28 +18,23 @@ band and slice 3's buffer at the left end of the bottom band.
 
 ## Targets and results
 
-The block is not signed off. `wqf_slice` reads SIGNOFF PASS (run s14, RTL
-1d2514f, its scan chains ending on reset registers). `wqf_top` has been
-routed on s14's views (run t40, flow of 815e6db) and its routed database
-taken through the ECO stage of e8f8936 (run t40v: Vt swap at a 30 ps setup
-margin and a hold pass to slower flavours, no wire changed). The whole
-`signoff run` of t40v (`runs/t41_top.rst`) reads SIGNOFF OPEN with only
-slack (hold alone), clocks and electrical open; setup is now met at every
-corner and mode (+13.8 ps at SS; t40: -0.2 ps in `func`, -6.2 ps in
-`func_off`), and LVS, routing, the static drop on every rail, DRC (298,873
-markers, all in rules that stock blocks break too), levels (s14 whole on
-the same GDS and RTL) and goals pass. Hold misses on 3 to 4 endpoints
-(t40: 5 to 7), worst -14.9 ps at SS and -13.7 ps at FF; one port register
-71.9 ps from the mean; 3 pins over the slew limit, worst 332.6 ps.
-Each open item stands in `signoff/pending`.
+The block is not signed off. The RTL changed after the freeze for the
+register port at a core reset (4aa355a, below), and both levels were built
+again from 23d4468 through the stages of `make signoff`, started one by one
+on 12 threads (`runs/s15_t42_top.rst`). `wqf_slice` reads SIGNOFF PASS (run
+s15, every figure as s14's). `wqf_top` on s15's views (run t42) routed to
+5 router violations at one spot, a short beside slice 1's pin; the ECO
+stage's reroute of those nets went from 61 to 491 violations in its first
+16-minute pass and was stopped, so the ECO stage ran without it (run
+t42b: Vt swap and hold pass, no wire changed). The whole `signoff run` of
+t42b reads setup met at every corner and mode, hold met at SS and -11.5 ps
+at worst at FF on 1 to 2 endpoints (t40v: -14.9 ps at SS), one port
+register 57.0 ps from the mean (t40v: 71.9 ps), 5 pins over the slew limit
+(worst 392.7 ps, on the core reset's registered copies) and LVS failing on
+the short. Each open item stands in `signoff/pending`.
 The last
-whole `make signoff` is still run m1 on b7c8749 (`runs/m1_make_signoff.rst`).
-Since then the RTL has six changes after the freeze, each for a setup path
-and each in the review table (T1 to T4 at 3b929e1, T5 at 7309c05, T6 at
-1d2514f), the slice's tree and repairs have been reworked (runs s8 to s13),
-and the top has a new outline, a new power grid, WQE ports in slice 1's pin
-order and a register tree grown from regional roots with channel feeders
-(runs t25 to t34).
+whole `make signoff` in one command is still run m1 on b7c8749
+(`runs/m1_make_signoff.rst`).
 Figures come from the runs named, whose RTL commits are given in
 `runs/index.rst`; figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -48,19 +43,19 @@ estimates.
 |---|---|---|---|
 | WQEs out per 1,000 cycles on cache hits | at least 1,000 | 1,000 | bench `workload`, signoff run of s5 |
 | poll completion to host request, far slice | at most 13 cycles | 12 (10 before the slice's reset was registered at its pin) | bench `latency`, `make sim` at 3b929e1 |
-| slice setup WNS at SS, routed | 0 | +11.4 ps after the Vt swap of 82 cells (routed +3.1 ps on the flow's estimate); TT +240.1 ps, FF +293.7 ps (s13: +9.5 ps) | s14 sign-off |
-| slice hold WNS, routed | 0 | +14.3 ps at SS, +11.8 ps at TT, +5.7 ps at FF, the same in `shift` (s13: +14.7, +11.1, +5.0 ps) | s14 sign-off |
-| slice setup in `shift` | 0 | +6.46 ns at SS | s14 sign-off |
-| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s14 sign-off |
-| slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 sign-off |
-| slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 sign-off |
-| slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 sign-off |
-| top setup WNS in `func` | 0 | met at every corner and mode, +13.8 ps at SS, after the ECO stage's Vt swap at a 30 ps margin (168 cells to SLVT on the routed database); t40, with 106 cells swapped at a 10 ps margin: -0.2 ps in `func` and -6.2 ps in `func_off` on `wqe_ready` | t40v sign-off |
-| top hold WNS in `func` | 0 | SS -14.9 ps, TT -12.9 ps, FF -13.7 ps (3 to 4 endpoints, 0.021 to 0.031 ns in all; t40: 5 to 7), worst `u_cpl_router/tag_clear_tag[3]`'s output straight into the request arbiter's `priority_mask[3]` scan input, whose clock comes about 65 ps later at FF; the ECO stage's hold pass slowed 13 cells; the routed delay-cell repair is not applied | t40v sign-off |
-| top global route | no overflow | 0 overflow; setup +1.3 ps and hold +9.3 ps on the global route's estimates | t40 |
+| slice setup WNS at SS, routed | 0 | +11.4 ps after the Vt swap of 82 cells (routed +3.1 ps on the flow's estimate); TT +240.1 ps, FF +293.7 ps (s13: +9.5 ps) | s14 and s15 sign-off (the same figures) |
+| slice hold WNS, routed | 0 | +14.3 ps at SS, +11.8 ps at TT, +5.7 ps at FF, the same in `shift` (s13: +14.7, +11.1, +5.0 ps) | s14 and s15 sign-off (the same figures) |
+| slice setup in `shift` | 0 | +6.46 ns at SS | s14 and s15 sign-off (the same figures) |
+| slice DRC, LVS, antennas | clean | LVS and DRC pass, no router violation; antennas not judged, since the kit has no antenna rules | s14 and s15 sign-off (the same figures) |
+| slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 and s15 sign-off (the same figures) |
+| slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 and s15 sign-off (the same figures) |
+| slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 and s15 sign-off (the same figures) |
+| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (143 cells to SLVT on the routed database; the flow's routed reference read -51.1 ps before it); t40v: +13.8 ps at SS | t42b sign-off |
+| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input; the ECO stage's hold pass slowed 32 cells; t40v: -14.9 ps at SS on 3 to 4 endpoints | t42b sign-off |
+| top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
 | top DRC, LVS | clean | no router violation after 4,448 s (t38: 1 short); LVS passes; DRC passes (298,873 markers in rules that stock blocks break too) | t40 and t40v sign-off |
-| top static IR drop | within 1.8% | VDD 1.51% (10.5 mV), VDDS 0.86% (6.0 mV), VSS 1.73% (12.1 mV at (377, 274) um, the hub's corner under the notch); maps below, the same in t40v (t38: 1.34%, 0.86%, 1.8049%) | t40 sign-off |
-| top slew and clock slew | within limits | 3 pins over 320 ps at SS (none at TT and FF), worst 332.6 ps in the WQE merge (t38b: 6 pins, 416 ps along the strip above slice 0); clock slew within 60 ps at every corner (t38b: 68.4 ps at TT); port registers within 50 ps of the mean arrival at SS but one, `u_req_arb/req_credit[0]` at 71.9 ps (t38b: 60.2 ps, the same register); slice input pins are judged with the views' slew limit; the same in t40v | t40 and t40v sign-off |
+| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's corner under the notch), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; the maps below are t40's | t42b sign-off |
+| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew within 60 ps at every corner; port registers within 50 ps of the mean arrival at SS but `u_req_arb/req_credit[0]` at 57.0 ps in `func` (t40v: 71.9 ps) and a WQE buffer count of slice 3 at 54.1 ps in `func_off` | t42b sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -193,15 +188,17 @@ and reason. The main ones:
   which part at the clock root, so the 5% derates act on both whole branches
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree (s13), not traced.
-* The top on s14's views is routed (run t40, `runs/t39_t40_top.rst`) with no
-  router violation; after the ECO stage of e8f8936 (run t40v,
-  `runs/t41_top.rst`) sign-off reads setup met, hold -14.9 ps at SS and
-  -13.7 ps at FF on 3 to 4 endpoints in the request arbiter (a register's
-  output straight into a scan input whose clock comes about 65 ps later),
-  one port register 71.9 ps from the mean (`u_req_arb/req_credit[0]`,
-  behind 13 of the builder's delay buffers) and three slew pins in the WQE
-  merge (worst 332.6 ps, 120 um nets from slice 3's WQE buffer). The routed
-  delay-cell repair is not applied (below). The global router blocks M7 over every slice,
+* The top on s15's views (run t42, `runs/s15_t42_top.rst`) routed to one
+  short beside slice 1's pin (5 router violations); the ECO stage's reroute
+  of those nets took 16 minutes a pass over the whole top and went from 61
+  to 491 violations, and was stopped, so LVS fails on the short. After the
+  ECO stage without it (run t42b) sign-off reads setup met, hold -11.5 ps at
+  FF on 1 to 2 endpoints (the scan input port `scan_in[34]` into a
+  synchronizer's first stage), one port register 57.0 ps from the mean and
+  5 slew pins, the worst two on the core reset's registered copies (392.7
+  ps, not traced). Run t40v on the RTL before 4aa355a read hold -14.9 ps at
+  SS, 71.9 ps and 3 slew pins, with LVS passing (`runs/t41_top.rst`). The
+  routed delay-cell repair is not applied (below). The global router blocks M7 over every slice,
   since the slice's abstract obstructs M6 whole; a probe that cut that
   obstruction to strips at the pin edges opened M7 there (7.26 free tracks a
   gcell), not yet used in a run.
