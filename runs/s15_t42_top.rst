@@ -78,9 +78,12 @@ started with:
    * - pins over the 320 ps slew limit at SS
      - 3, worst 332.6 ps
      - 5, worst 392.7 ps
-   * - LVS
-     - passes
-     - fails on the router's one short
+   * - LVS, routing
+     - pass
+     - fail on the router's one short (5 violations at one spot)
+   * - static drop, VDD, VDDS, VSS
+     - 1.51%, 0.86%, 1.73% (t40's routing)
+     - 1.44%, 0.86%, 1.81% (limit 1.8%)
 
 The worst hold path now runs from the scan input port ``scan_in[34]`` into
 the scan input of ``u_regs/u_request_sync/stage1``; the request arbiter's
@@ -89,3 +92,18 @@ two worst slew pins are the D pins of two registered copies of the core
 reset (``rst_wqe_merge_n``, ``rst_clamp_n[0]``), which t40v did not have over
 the limit; the cause was not traced in this session. Each open item stands
 in ``signoff/pending`` with these figures.
+
+The VSS drop peaks at (377.4, 280.3) um, a clock leaf buffer of the
+completion router in the hub's corner under the notch, the spot of t40's
+worst. The bench's power window moved with the longer register accesses
+(from 71.7 to 97.8 us); whether that or the new placement raised the drop
+was not traced.
+
+Own checks on t42b with s15 (``make own-checks``, ``OWN_WORK=build/own42``,
+2 threads, beside the sign-off run): ``check_routed.py``, the reset
+simulation (26 control outputs known) and the power-down simulation (9,226
+top flops, 678 top output bits and 2,604 slice output bits known in 13
+cases over 26,903 cycles) pass. The flat timing and scan shift steps had
+not ended when this record was written, nor had sign-off's DRC, levels and
+goals checks (the run's verdict is therefore not recorded here); every other
+check of the run is given above or passed.

@@ -31,7 +31,8 @@ t42b reads setup met at every corner and mode, hold met at SS and -11.5 ps
 at worst at FF on 1 to 2 endpoints (t40v: -14.9 ps at SS), one port
 register 57.0 ps from the mean (t40v: 71.9 ps), 5 pins over the slew limit
 (worst 392.7 ps, on the core reset's registered copies) and LVS failing on
-the short. Each open item stands in `signoff/pending`.
+the short; its DRC, levels and goals checks had not ended when these
+results were written. Each open item stands in `signoff/pending`.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -66,8 +67,8 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t40v and s14: reset (26 top control outputs known), scan shift (37 chains; slice chains read 0 with the clamps closed) and the power-down simulation pass: 9,221 top flops, 678 top output bits and 2,604 slice output bits at their clamps stay known in 13 cases over 22,253 cycles, and WQEs leave every slice after each power-up (s13's 8 unknown `scan_out` bits are gone); the same passed on t40 | own checks on t40v with s14 |
-| timing across the slice boundary, flat | met, views within a few ps | setup -4.9 ps flat in `func` and -9.4 ps in `func_off` at SS on `hreq_ready` into `u_req_arb/req_credit[0]` (views +19.8 and +15.8 ps; t40: -24.9 and -29.4 ps on `wqe_ready`), hold -15.3 ps at SS and -14.0 ps at FF in the request arbiter (views -14.9 and -13.7 ps). The own clock slew check fails on the tag RAM `u_ram_low`'s clock pins, 82.0 ps at TT (t40's tree) | own flat check on t40v with s14 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t42b and s15: reset (26 top control outputs known) and power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) pass; the scan shift simulation had not ended when the results were written (on t40v it passed, 37 chains) | own checks on t42b with s15 |
+| timing across the slice boundary, flat | met, views within a few ps | not ended on t42b when the results were written; on t40v with s14: setup -4.9 ps flat in `func` on `hreq_ready` (views +19.8 ps), hold -15.3 ps at SS, and the own clock slew check failed on the tag RAM's clock pins (82.0 ps at TT, t40's tree) | own flat check on t40v |
 
 <img src="runs/s14_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s14, worst 2.84 mV">
 <img src="runs/s14_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s14, worst 3.21 mV">
@@ -228,21 +229,17 @@ and reason. The main ones:
   tree built on the routed layer mix (run t41) spread them wider (-48 to
   +85 ps), since the estimate misses single long nets both ways; it was
   taken back. A trim on the global route's parasitics is not written.
-* The power-down, reset and scan shift simulations pass on the final
-  netlists of t40v and s14, as on t40's (own checks, `runs/t41_top.rst`); they are not
-  yet those of a release's `make signoff`. A `make signoff` from this
-  commit would build the top's tree with the tag RAM clock leaf choice of
-  4db6303, which t40 and t40v predate, so its figures need not be t40v's.
-  `make handoff` on t40 and s14
-  built every view and passed every read-back (`runs/t41_top.rst`); it has
-  not been run on t40v.
-* Flat timing on t40v with s14 reads the views' worst hold path (-15.3 ps
-  at SS in the request arbiter) and setup about 25 ps below the views on the
-  port paths (-4.9 ps on `hreq_ready`, views +19.8 ps);
-  the own clock slew check fails on the tag RAM `u_ram_low`'s clock pins
-  (82.0 ps at TT), whose buffer copied a trim stage's BUFx4; with the leaf
-  choice of 4db6303, run t41's routed tag RAM clock pins read 67.5 to 67.8
-  ps at SS (TT not read), and no signed-off top has it yet.
+* On t42b and s15 the reset and power-down simulations pass; the scan
+  shift simulation and the flat timing had not ended when these results
+  were written. On t40v flat timing read setup about 25 ps below the views
+  on the port paths and the own clock slew check failed on the tag RAM's
+  clock pins (82.0 ps at TT, t40's tree, before the leaf choice of
+  4db6303, which t42 has). `make handoff` has not been run on t42b; on t40
+  and s14 it built every view and passed every read-back
+  (`runs/t41_top.rst`).
+* `make sim` exceeds its 40 s budget since the register accesses grew
+  (43.7 s with a layout run beside it), and `signoff run`'s bench check
+  still passes.
 * The slice and the top are much larger than the estimates, the slice
   through its 256 unretired counters, cache flags and resident entries and
   the top through the WQE merge's credit buffers and the 2,604 clamps. The
