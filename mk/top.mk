@@ -126,6 +126,9 @@ TOP_HOLD_ECO_MARGIN ?= 10
 TOP_HOLD_ECO_REPAIR ?= 0
 # router passes of the stage; the router stops early once no violation is left
 TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 20
+# route patch for the router's last markers (applied only when the router's
+# report holds exactly the markers that it lists; see the file)
+TOP_ROUTE_PATCH ?= flow/wqf_top/route_patch_t42.txt
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
   PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 "DONT_USE_CELLS=$(TOP_DONT_USE)" "TOP_RTL=$(TOP_RTL)" \
@@ -141,6 +144,7 @@ top-eco:
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
 	  HOLD_ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ECO_ROUTE_ITERATIONS) \
+	  HOLD_ECO_ROUTE_PATCH=$(if $(TOP_ROUTE_PATCH),$(CURDIR)/$(TOP_ROUTE_PATCH)) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
 	$(MAKE) --no-print-directory top-eco-setup
 

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] route_patch.tcl]
 
 set hold_margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
 set route_iterations [expr {[info exists ::env(HOLD_ECO_ROUTE_ITERATIONS)] ? $::env(HOLD_ECO_ROUTE_ITERATIONS) : 8}]
@@ -226,6 +227,44 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+} elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt] && [info exists ::env(HOLD_ECO_ROUTE_PATCH)] &&
+          $::env(HOLD_ECO_ROUTE_PATCH) ne "" &&
+          [route_patch_matches $::env(HOLD_ECO_ROUTE_PATCH) $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
+  # The router's last markers are the ones that a route patch answers (the
+  # router's own reroute of them did not converge on the whole top: run t42,
+  # 61 to 491 violations in a 16-minute pass). The patched nets' wires are
+  # replaced, and the router's checker, run over the patched nets' extent,
+  # must find no marker on them.
+  set nets [route_patch_apply $::env(HOLD_ECO_ROUTE_PATCH)]
+  set dbu [$block getDbUnitsPerMicron]
+  set box {}
+  foreach name $nets {
+    set box $::route_patch_box
+    set margin [expr {2 * $dbu}]
+    set report $::env(REPORTS_DIR)/6_eco_patch_drc_$name.rpt
+    drt::check_drc -box [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+      [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]] -output_file $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set key "net:[string map {[ {\[} ] {\]}} $name]"
+    set hits 0
+    foreach line [split $text \n] {
+      if {[string first "$key " "[string trim $line] "] >= 0} {
+        incr hits
+      }
+    }
+    if {$hits} {
+      error "hold_eco.tcl: the patched net $name has $hits markers of the router's checker ($report)"
+    }
+    puts "hold_eco.tcl: $name patched, no marker of the router's checker on it"
+    # the checker reads the design once a session, so one net is checked
+    break
+  }
+  if {[llength $nets] > 1} {
+    error "hold_eco.tcl: a route patch of [llength $nets] nets; the stage checks one a session"
+  }
+  global_connect
 } elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
   # Nets that the router left in violation lose their wires and are routed
   # again. Run t38's route ended on one short, cpl_data[1551] into slice 3's

@@ -1,0 +1,149 @@
+# Replaces the wires of named nets on a routed database with routes written
+# out in a patch file (DEF route syntax, one path or via per line), when the
+# router's report holds exactly the markers that the patch lists. Used by the
+# ECO stage (hold_eco.tcl) where the router's own reroute of the nets in a
+# last marker does not converge on a whole top.
+#
+# route_patch_markers FILE         the markers that a patch answers, as
+#                                  {type layer x0 y0 x1 y1} in DEF units
+# route_patch_report_markers FILE  the same, read from a router's report
+# route_patch_apply FILE           rewrites each net's wire; returns the nets,
+#                                  and leaves the extent of their new points
+#                                  in ::route_patch_box (DEF units)
+
+proc route_patch_markers {path} {
+  set markers {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^marker\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*$} $line -> type layer x0 y0 x1 y1]} {
+      lappend markers [list $type $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $stream
+  return [lsort $markers]
+}
+
+proc route_patch_report_markers {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
+  set type ""
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^violation type:\s*(\S+)} $line -> type]} {
+      continue
+    }
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        close $stream
+        error "route_patch.tcl: a marker without a violation type in $path"
+      }
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        lappend box [expr {round($value * $dbu)}]
+      }
+      lappend markers [list $type $layer {*}$box]
+      set type ""
+    }
+  }
+  close $stream
+  return [lsort $markers]
+}
+
+proc route_patch_apply {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set stream [open $path]
+  set lines [split [read $stream] \n]
+  close $stream
+  set nets {}
+  set ::route_patch_box {}
+  set net NULL
+  set encoder ""
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "marker *" $line]} {
+      continue
+    }
+    if {[regexp {^net\s+(\S+)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route_patch.tcl: $path line $number: net $name is not in the block"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      lappend nets $name
+      continue
+    }
+    if {$line eq "end"} {
+      if {$encoder eq ""} {
+        error "route_patch.tcl: $path line $number: end without net"
+      }
+      $encoder end
+      set encoder ""
+      continue
+    }
+    if {$encoder eq ""} {
+      error "route_patch.tcl: $path line $number: a route outside a net: $line"
+    }
+    # LAYER ( x y [ext] ) ( x|* y|* [ext] ) ... [VIA | RECT ( dx0 dy0 dx1 dy1 )]
+    if {![regexp {^(\S+)\s+(.*)$} $line -> layer_name rest]} {
+      error "route_patch.tcl: $path line $number: not read: $line"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "route_patch.tcl: $path line $number: no layer $layer_name"
+    }
+    $encoder newPath $layer ROUTED
+    set x ""
+    set y ""
+    while {[regexp {^\(\s*(\S+)\s+(\S+)\s*(\S*)\s*\)\s*(.*)$} $rest -> px py ext rest]} {
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      if {![llength $::route_patch_box]} {
+        set ::route_patch_box [list $x $y $x $y]
+      }
+      lassign $::route_patch_box bx0 by0 bx1 by1
+      set ::route_patch_box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x)}] [expr {max($by1, $y)}]]
+      if {$ext eq ""} {
+        $encoder addPoint $x $y
+      } else {
+        $encoder addPoint $x $y $ext
+      }
+    }
+    set rest [string trim $rest]
+    if {[regexp {^RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)$} $rest -> dx0 dy0 dx1 dy1]} {
+      $encoder addRect $dx0 $dy0 $dx1 $dy1
+    } elseif {$rest ne ""} {
+      set via [$tech findVia $rest]
+      if {$via eq "NULL"} {
+        error "route_patch.tcl: $path line $number: no technology via $rest"
+      }
+      $encoder addTechVia $via
+    }
+  }
+  if {$encoder ne ""} {
+    error "route_patch.tcl: $path ends inside a net"
+  }
+  return $nets
+}
+
+# True when the router's report holds exactly the patch's markers.
+proc route_patch_matches {patch report} {
+  set wanted [route_patch_markers $patch]
+  if {![llength $wanted]} {
+    error "route_patch.tcl: $patch lists no marker"
+  }
+  set found [route_patch_report_markers $report]
+  if {$wanted eq $found} {
+    puts "route_patch.tcl: the router's [llength $found] markers are the ones that $patch answers"
+    return 1
+  }
+  puts "route_patch.tcl: the router's report ([llength $found] markers) is not the one that $patch answers ([llength $wanted]); the patch is not applied"
+  return 0
+}
