@@ -37,7 +37,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
     --out $(abspath $(TOP_WORK))/floorplan" \
   --generated DIE_AREA --generated CORE_AREA
 
-.PHONY: top-platform top-slice-views top-flow top-synth top-floorplan top-bumps top-place top-cts top-grt top-route \
+.PHONY: top-platform top-slice-views top-flow route-patch-case top-synth top-floorplan top-bumps top-place top-cts top-grt top-route \
   top-final top-eco top-eco-setup top-balance top-signoff top-early top-image top-route-image top-route-images top-clean
 
 top-platform:
@@ -214,3 +214,18 @@ top-clean:
 	  $(TOP_WORK)/floorplan $(TOP_WORK)/stamps $(TOP_WORK)/runner $(TOP_WORK)/platform
 
 .DEFAULT_GOAL := $(top_default_goal)
+
+# The route patch check on its bad case and on the stage's patch, on the routed
+# top of the base variant (needs top-final of run t42's RTL; not in CI).
+ROUTE_PATCH_CASE_WORK ?= $(TOP_WORK)/route_patch_case
+route-patch-case:
+	test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "route-patch-case: no routed top in $(TOP_RESULTS)"; exit 1; }
+	mkdir -p $(ROUTE_PATCH_CASE_WORK)
+	! WQF_CASE_ODB=$(TOP_RESULTS)/6_1_fill.odb WQF_CASE_PATCH=tests/cases/route_patch_t42_spacing.txt \
+	  WQF_CASE_REPORT=$(ROUTE_PATCH_CASE_WORK)/bad.rpt openroad -no_splash -threads 4 -exit tests/cases/route_patch_case.tcl \
+	  > $(ROUTE_PATCH_CASE_WORK)/bad.log 2>&1
+	grep '^route_patch_case:' $(ROUTE_PATCH_CASE_WORK)/bad.log
+	WQF_CASE_ODB=$(TOP_RESULTS)/6_1_fill.odb WQF_CASE_PATCH=$(TOP_ROUTE_PATCH) \
+	  WQF_CASE_REPORT=$(ROUTE_PATCH_CASE_WORK)/good.rpt openroad -no_splash -threads 4 -exit tests/cases/route_patch_case.tcl \
+	  > $(ROUTE_PATCH_CASE_WORK)/good.log 2>&1 || { tail -5 $(ROUTE_PATCH_CASE_WORK)/good.log; exit 1; }
+	grep '^route_patch_case:' $(ROUTE_PATCH_CASE_WORK)/good.log

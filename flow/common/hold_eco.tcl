@@ -236,34 +236,11 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   # replaced, and the router's checker, run over the patched nets' extent,
   # must find no marker on them.
   set nets [route_patch_apply $::env(HOLD_ECO_ROUTE_PATCH)]
-  set dbu [$block getDbUnitsPerMicron]
-  set box {}
-  foreach name $nets {
-    set box $::route_patch_box
-    set margin [expr {2 * $dbu}]
-    set report $::env(REPORTS_DIR)/6_eco_patch_drc_$name.rpt
-    drt::check_drc -box [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
-      [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]] -output_file $report
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set key "net:[string map {[ {\[} ] {\]}} $name]"
-    set hits 0
-    foreach line [split $text \n] {
-      if {[string first "$key " "[string trim $line] "] >= 0} {
-        incr hits
-      }
-    }
-    if {$hits} {
-      error "hold_eco.tcl: the patched net $name has $hits markers of the router's checker ($report)"
-    }
-    puts "hold_eco.tcl: $name patched, no marker of the router's checker on it"
-    # the checker reads the design once a session, so one net is checked
-    break
+  set markers [route_patch_check $nets $::env(REPORTS_DIR)/6_eco_patch_drc.rpt]
+  if {$markers} {
+    error "hold_eco.tcl: the patched nets ($nets) have $markers markers of the router's checker ($::env(REPORTS_DIR)/6_eco_patch_drc.rpt)"
   }
-  if {[llength $nets] > 1} {
-    error "hold_eco.tcl: a route patch of [llength $nets] nets; the stage checks one a session"
-  }
+  puts "hold_eco.tcl: [join $nets {, }] patched, no marker of the router's checker on them"
   global_connect
 } elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
   # Nets that the router left in violation lose their wires and are routed

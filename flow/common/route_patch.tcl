@@ -7,6 +7,9 @@
 # route_patch_markers FILE         the markers that a patch answers, as
 #                                  {type layer x0 y0 x1 y1} in DEF units
 # route_patch_report_markers FILE  the same, read from a router's report
+# route_patch_check NETS REPORT    runs the router's checker over the patched
+#                                  extent (2 um around it) into REPORT, and
+#                                  returns the number of markers on NETS
 # route_patch_apply FILE           rewrites each net's wire; returns the nets,
 #                                  and leaves the extent of their new points
 #                                  in ::route_patch_box (DEF units)
@@ -146,4 +149,37 @@ proc route_patch_matches {patch report} {
   }
   puts "route_patch.tcl: the router's report ([llength $found] markers) is not the one that $patch answers ([llength $wanted]); the patch is not applied"
   return 0
+}
+
+# The router's checker reads the design once a session: run this once, after
+# every patch is in.
+proc route_patch_check {nets report} {
+  if {![llength $::route_patch_box]} {
+    error "route_patch.tcl: no patched extent to check"
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  lassign $::route_patch_box x0 y0 x1 y1
+  drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+    -output_file $report
+  if {![file exists $report]} {
+    error "route_patch.tcl: the router's checker wrote no $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set keys {}
+  foreach name $nets {
+    lappend keys "net:[string map {[ {\[} ] {\]}} $name]"
+  }
+  set hits 0
+  foreach line [split $text \n] {
+    set line "[string trim $line] "
+    foreach key $keys {
+      if {[string first "$key " $line] >= 0} {
+        incr hits
+        break
+      }
+    }
+  }
+  return $hits
 }
