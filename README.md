@@ -9,9 +9,9 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t40: the L-shaped die with a corner-quarter notch and four slices">
+<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t43: the L-shaped die with a corner-quarter notch and four slices">
 
-The routed top level of run t40 on the corner-quarter outline: three slices
+The routed top level of run t43 on the corner-quarter outline: three slices
 in the left column, the fourth at the bottom right, the host-side hub under
 the notch, the WQE merge buffers beside each slice's WQE pins in the left
 band and slice 3's buffer at the left end of the bottom band.
@@ -23,16 +23,18 @@ register port at a core reset (4aa355a, below), and both levels were built
 again from 23d4468 through the stages of `make signoff`, started one by one
 on 12 threads (`runs/s15_t42_top.rst`). `wqf_slice` reads SIGNOFF PASS (run
 s15, every figure as s14's). `wqf_top` on s15's views (run t42) routed to
-5 router violations at one spot, a short beside slice 1's pin; the ECO
-stage's reroute of those nets went from 61 to 491 violations in its first
-16-minute pass and was stopped, so the ECO stage ran without it (run
-t42b: Vt swap and hold pass, no wire changed). The whole `signoff run` of
-t42b reads setup met at every corner and mode, hold met at SS and -11.5 ps
-at worst at FF on 1 to 2 endpoints (t40v: -14.9 ps at SS), one port
-register 57.0 ps from the mean (t40v: 71.9 ps), 5 pins over the slew limit
-(worst 392.7 ps, on the core reset's registered copies) and LVS failing on
-the short; its DRC, levels and goals checks had not ended when these
-results were written. Each open item stands in `signoff/pending`.
+5 router violations at one spot, a short beside slice 1's pin that the
+router could not leave; the ECO stage mends it with a route patch of that
+one net (`flow/wqf_top/route_patch_t42.txt`, applied only to a router
+report with exactly those markers and checked by the router's checker) and
+then swaps Vt (run t43, `runs/t43_top.rst`). The whole `signoff run` of t43
+reads LVS and routing passing, setup met at every corner and mode, hold met
+at SS and -11.5 ps at worst at FF on 1 to 2 endpoints, one port register
+57.0 ps from the mean (limit 50 ps), 5 pins over the slew limit (worst
+392.7 ps, an unrepeated 180 um wire to the core reset's registered copies)
+and the VSS drop at 1.81% (limit 1.8%). With the stale pending rows removed, `signoff run --only lvs,routing`
+passes both. Each open item stands
+in `signoff/pending`.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -51,12 +53,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 and s15 sign-off (the same figures) |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 and s15 sign-off (the same figures) |
 | slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 and s15 sign-off (the same figures) |
-| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (143 cells to SLVT on the routed database; the flow's routed reference read -51.1 ps before it); t40v: +13.8 ps at SS | t42b sign-off |
-| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input; the ECO stage's hold pass slowed 32 cells; t40v: -14.9 ps at SS on 3 to 4 endpoints | t42b sign-off |
+| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (143 cells to SLVT on the routed database; the flow's routed reference read -51.1 ps before it); t40v: +13.8 ps at SS | t43 sign-off |
+| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input, whose input delay follows a register clocked 54 ps earlier at FF; the ECO stage's hold pass slowed 32 cells; t40v: -14.9 ps at SS on 3 to 4 endpoints | t43 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | no router violation after 4,448 s (t38: 1 short); LVS passes; DRC passes (298,873 markers in rules that stock blocks break too) | t40 and t40v sign-off |
-| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's corner under the notch), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; the maps below are t40's | t42b sign-off |
-| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew within 60 ps at every corner; port registers within 50 ps of the mean arrival at SS but `u_req_arb/req_credit[0]` at 57.0 ps in `func` (t40v: 71.9 ps) and a WQE buffer count of slice 3 at 54.1 ps in `func_off` | t42b sign-off |
+| top DRC, LVS | clean | the router ended on 5 violations at one spot (t42), mended by the ECO stage's route patch of one net; routing and LVS pass; DRC passes (3 of 3 items) | t43 sign-off |
+| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's top right corner under the notch, 51 um from the nearest VSS feed point), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; maps below | t43 sign-off |
+| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset at the die's left edge, 180 um of wire from their driver with no repeater (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew within 60 ps at every corner; port registers within 50 ps of the mean arrival at SS but `u_req_arb/req_credit[0]` at 57.0 ps in `func` (t40v: 71.9 ps) and a WQE buffer count of slice 3 at 54.1 ps in `func_off` | t43 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -67,24 +69,24 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t42b and s15: reset (26 top control outputs known) and power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) pass; the scan shift simulation had not ended when the results were written (on t40v it passed, 37 chains) | own checks on t42b with s15 |
-| timing across the slice boundary, flat | met, views within a few ps | not ended on t42b when the results were written; on t40v with s14: setup -4.9 ps flat in `func` on `hreq_ready` (views +19.8 ps), hold -15.3 ps at SS, and the own clock slew check failed on the tag RAM's clock pins (82.0 ps at TT, t40's tree) | own flat check on t40v |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t43 and s15: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t43 with s15 |
+| timing across the slice boundary, flat | met, views within a few ps | setup met (+9.2 ps at SS); hold -16.2 ps at FF (TNS -148.2 ps) from the retire stages of slices 0 and 1 into the slices' retire inputs, where the views read +1.4 to +7.0 ps; clock slew passes in the script and is reported failed by the runner, which shares the flat timing's exit code | own flat check on t43 with s15 |
 
-<img src="runs/s14_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s14, worst 2.84 mV">
-<img src="runs/s14_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s14, worst 3.21 mV">
+<img src="runs/s15_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s15, worst 2.84 mV">
+<img src="runs/s15_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s15, worst 3.21 mV">
 
-Static drop of the slice in sign-off run s14 (VDD left, VSS right), drawn by
+Static drop of the slice in sign-off run s15 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
 voltage files at the workload's power.
 
-<img src="runs/t40_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t40, worst 10.54 mV">
-<img src="runs/t40_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t40, worst 6.02 mV">
-<img src="runs/t40_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t40, worst 12.13 mV">
+<img src="runs/t43_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t43, worst 10.11 mV">
+<img src="runs/t43_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t43, worst 6.02 mV">
+<img src="runs/t43_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t43, worst 12.67 mV">
 
-Static drop of the top in sign-off run t40 (VDD, VDDS, VSS), drawn by the
+Static drop of the top in sign-off run t43 (VDD, VDDS, VSS), drawn by the
 same script from that run's voltage files, with the slices, the bumps and
-the worst point marked. The maps of runs t34 and t38 stay in `runs/` beside
-their records.
+the worst point marked. The maps of runs t34, t38 and t40 and of the slice's
+s14 stay in `runs/` beside their records.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
@@ -151,8 +153,15 @@ slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
 routed top, which adds the switched rail's joins and pins where the database
 predates them (`flow/wqf_top/eco_grid.tcl`) and can repair hold with delay
 cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`); with the
-repair off it routes again the nets of the router's last violations. It then
-runs the same Vt swap as the slice's (`make top-eco-setup`). The hold repair is
+repair off it mends the router's last violations: where a route patch
+(`TOP_ROUTE_PATCH`, now `flow/wqf_top/route_patch_t42.txt`) lists exactly
+the markers of the router's report, it rewrites those nets' wires from the
+patch (`flow/common/route_patch.tcl`) and stops if the router's checker finds
+a marker on them; otherwise it routes those nets again. `make
+route-patch-case` (outside CI, on the routed top of run t42's base variant)
+runs that check on a bad patch, which it fails with 1 marker, and on the
+stage's patch. It then runs the same Vt swap as the slice's (`make
+top-eco-setup`). The hold repair is
 off: on run t34 its router passes ended at 997 violations. The top's
 sign-off reads the top after that stage.
 
@@ -190,16 +199,19 @@ and reason. The main ones:
   of every path between them. Its hold cells in functional paths rose from
   1,362 (s12) to 2,336 after the tree (s13), not traced.
 * The top on s15's views (run t42, `runs/s15_t42_top.rst`) routed to one
-  short beside slice 1's pin (5 router violations); the ECO stage's reroute
-  of those nets took 16 minutes a pass over the whole top and went from 61
-  to 491 violations, and was stopped, so LVS fails on the short. After the
-  ECO stage without it (run t42b) sign-off reads setup met, hold -11.5 ps at
-  FF on 1 to 2 endpoints (the scan input port `scan_in[34]` into a
-  synchronizer's first stage), one port register 57.0 ps from the mean and
-  5 slew pins, the worst two on the core reset's registered copies (392.7
-  ps, not traced). Run t40v on the RTL before 4aa355a read hold -14.9 ps at
-  SS, 71.9 ps and 3 slew pins, with LVS passing (`runs/t41_top.rst`). The
-  routed delay-cell repair is not applied (below). The global router blocks M7 over every slice,
+  short beside slice 1's pin (5 router violations): a net climbing the
+  slice's edge on M7 came down into the slice's M6 obstruction, and no V6
+  landing beside that edge keeps M6's wide-shape spacing. The ECO stage's
+  reroute of those nets took 16 minutes a pass over the whole top and went
+  from 61 to 491 violations. The route patch that replaces it
+  (`flow/wqf_top/route_patch_t42.txt`, run t43, `runs/t43_top.rst`) answers
+  only that router report; another route needs its own patch or the
+  reroute. Sign-off of t43 reads hold -11.5 ps at FF on 1 to 2 endpoints
+  (the scan input port `scan_in[34]` into a synchronizer's first stage),
+  one port register 57.0 ps from the mean and 5 slew pins, the worst two on
+  an unrepeated 180 um wire to the core reset's registered copies. Run t40v
+  on the RTL before 4aa355a read hold -14.9 ps at SS, 71.9 ps and 3 slew
+  pins (`runs/t41_top.rst`). The routed delay-cell repair is not applied (below). The global router blocks M7 over every slice,
   since the slice's abstract obstructs M6 whole; a probe that cut that
   obstruction to strips at the pin edges opened M7 there (7.26 free tracks a
   gcell), not yet used in a run.
@@ -229,14 +241,12 @@ and reason. The main ones:
   tree built on the routed layer mix (run t41) spread them wider (-48 to
   +85 ps), since the estimate misses single long nets both ways; it was
   taken back. A trim on the global route's parasitics is not written.
-* On t42b and s15 the reset and power-down simulations pass; the scan
-  shift simulation and the flat timing had not ended when these results
-  were written. On t40v flat timing read setup about 25 ps below the views
-  on the port paths and the own clock slew check failed on the tag RAM's
-  clock pins (82.0 ps at TT, t40's tree, before the leaf choice of
-  4db6303, which t42 has). `make handoff` has not been run on t42b; on t40
-  and s14 it built every view and passed every read-back
-  (`runs/t41_top.rst`).
+* On t43 with s15 every own check passes but flat timing, which reads hold
+  at the slices' retire inputs up to 21 ps below the views (-16.2 ps at
+  FF). The own check runner reports the clock slew check failed with it,
+  since both come from one script and share its exit code; the script's own
+  clock slew line passes. `make handoff` on t43 and s15 built every view and
+  passed every read-back (`runs/t43_top.rst`).
 * `make sim` exceeds its 40 s budget since the register accesses grew
   (43.7 s with a layout run beside it), and `signoff run`'s bench check
   still passes.
