@@ -102,30 +102,30 @@ top-final:
 	$(MAKE) --no-print-directory top-flow TOP_UPTO=final
 
 # Hold repair on the routed database, as a variant of its own (see slice-eco):
-# with the repair off, the nets in the router's last violations are routed again.
+# with the repair off and no route patch, the nets in the router's last violations are routed again.
 # hold_eco.tcl adds delay cells with the parasitics of the base variant's final
 # report (6_final.spef, copied as 6_eco_in.spef), routes the touched nets again
 # and writes its 6_1_fill.odb; the flow's final report and GDS steps follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
 # the routed database predates them. Sign-off reads the eco variant
 # (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
-TOP_HOLD_ECO_MARGIN ?= 10
-# The repair itself is off. On run t23 the router's pass over the repaired
-# database began at 696,024 violations; the stage then extracted in its own
-# session, which drops the router's patches, and now reads the SPEF instead
-# (runs/e1_routed_eco.rst). Its trial on t23 then stopped at the router's start
-# on a pin without an access point (DRT-1231), which the stage does not yet
-# handle. With it off the stage adds the grid's joins and pins and leaves
-# cells and wires as routed. On run t34 the retry on DRT-1231 took the stage
-# past that pin, but its eight router passes over 217 new or moved cells ended
-# at 997 violations, most by the new cells in the hub and the left band. On
-# run t40 (probe t40h) it put in 13 delay cells and changed 68 instances; the
-# router's first pass over the whole top took 25 minutes and left 569
-# violations, its second had 543 at half way, and the probe was stopped. The
-# last hold misses go to the Vt swap's hold pass instead (top-eco-setup).
+TOP_HOLD_ECO_MARGIN ?= 6
+# The clock buffers of TOP_CLOCK_TRIM take their flavours in every case. The
+# repair (off) adds delay cells for hold, a repeater on each net over its
+# slew limit and delay cells in front of the slices' retire inputs (whose hold
+# flat timing reads up to 21 ps below the views). With TOP_HOLD_ECO_ROUTE=held
+# the nets that it touches are routed with every other wire held (held_route
+# in hold_eco.tcl); on run t44 that routed 154 nets clean in the router's own
+# session, and the router's checker then found 30 markers on them in the
+# database (runs/t44_top.rst), so the repair stays off.
 TOP_HOLD_ECO_REPAIR ?= 0
-# router passes of the stage; the router stops early once no violation is left
-TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 20
+TOP_HOLD_ECO_ROUTE ?= held
+TOP_CLOCK_TRIM ?= flow/wqf_top/clock_trim.txt
+TOP_PIN_HOLD ?= 25 u_slice*/ret_*
+TOP_SLEW_CELL ?= BUFx6f_ASAP7_75t_L
+# router passes of each held route; on t44 the last violations stood from the
+# 8th pass on, beside held wires
+TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 12
 # route patch for the router's last markers (applied only when the router's
 # report holds exactly the markers that it lists; see the file)
 TOP_ROUTE_PATCH ?= flow/wqf_top/route_patch_t42.txt
@@ -145,7 +145,9 @@ top-eco:
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
 	  HOLD_ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ECO_ROUTE_ITERATIONS) \
 	  HOLD_ECO_ROUTE_PATCH=$(if $(TOP_ROUTE_PATCH),$(CURDIR)/$(TOP_ROUTE_PATCH)) \
-	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl
+	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) \
+	  HOLD_ECO_CLOCK_TRIM=$(if $(TOP_CLOCK_TRIM),$(CURDIR)/$(TOP_CLOCK_TRIM)) "HOLD_ECO_PIN_HOLD=$(TOP_PIN_HOLD)" \
+	  HOLD_ECO_SLEW_CELL=$(TOP_SLEW_CELL)
 	$(MAKE) --no-print-directory top-eco-setup
 
 # Setup on the routed database after the hold repair, by Vt swap alone, which
@@ -216,7 +218,8 @@ top-clean:
 .DEFAULT_GOAL := $(top_default_goal)
 
 # The route patch check on its bad case and on the stage's patch, on the routed
-# top of the base variant (needs top-final of run t42's RTL; not in CI).
+# top of the base variant (needs top-final of run t42's RTL; not in CI), and
+# the held route's DEF conversion on a wire that it does not handle.
 ROUTE_PATCH_CASE_WORK ?= $(TOP_WORK)/route_patch_case
 route-patch-case:
 	test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "route-patch-case: no routed top in $(TOP_RESULTS)"; exit 1; }
@@ -229,3 +232,8 @@ route-patch-case:
 	  WQF_CASE_REPORT=$(ROUTE_PATCH_CASE_WORK)/good.rpt openroad -no_splash -threads 4 -exit tests/cases/route_patch_case.tcl \
 	  > $(ROUTE_PATCH_CASE_WORK)/good.log 2>&1 || { tail -5 $(ROUTE_PATCH_CASE_WORK)/good.log; exit 1; }
 	grep '^route_patch_case:' $(ROUTE_PATCH_CASE_WORK)/good.log
+	printf 'a\n' > $(ROUTE_PATCH_CASE_WORK)/held_nets.txt
+	! python3 scripts/route_held.py hold --in tests/cases/route_held_bad.def --nets $(ROUTE_PATCH_CASE_WORK)/held_nets.txt \
+	  --lef $(TOP_WORK)/platform/asap7/lef/asap7_tech_1x_201209.lef --out $(ROUTE_PATCH_CASE_WORK)/held_bad.def \
+	  2> $(ROUTE_PATCH_CASE_WORK)/held_bad.log
+	grep "net c: 'MASK' in M3 wiring is not handled" $(ROUTE_PATCH_CASE_WORK)/held_bad.log

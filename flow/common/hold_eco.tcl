@@ -13,10 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [file normalize [info script]]] route_patch.tcl]
+set ::hold_eco_dir [file dirname [file normalize [info script]]]
+source [file join $::hold_eco_dir route_patch.tcl]
 
 set hold_margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
-set route_iterations [expr {[info exists ::env(HOLD_ECO_ROUTE_ITERATIONS)] ? $::env(HOLD_ECO_ROUTE_ITERATIONS) : 8}]
+set ::route_iterations [expr {[info exists ::env(HOLD_ECO_ROUTE_ITERATIONS)] ? $::env(HOLD_ECO_ROUTE_ITERATIONS) : 8}]
 set block [ord::get_db_block]
 
 if {[info exists ::env(HOLD_ECO_PINS_TCL)] && $::env(HOLD_ECO_PINS_TCL) ne ""} {
@@ -97,6 +98,208 @@ proc eco_route {route_args} {
   }
 }
 
+# Clock buffers given another flavour of the same outline, one "instance
+# master" a line: a port register's branch moved toward the mean arrival
+# with no new wire.
+proc clock_trims {path} {
+  set stream [open $path]
+  set lines [split [read $stream] \n]
+  close $stream
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 2} {
+      error "hold_eco.tcl: $path: not read: $line"
+    }
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "hold_eco.tcl: $path names $name, which is not in the block"
+    }
+    set old [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $old {} ] ne [regsub {_(R|L|SL)$} $master {}]} {
+      error "hold_eco.tcl: $path gives $name ($old) the master $master, which is not a flavour of it"
+    }
+    unset_dont_touch [get_cells $name]
+    replace_cell [get_cells $name] $master
+    set_dont_touch [get_cells $name]
+    puts "hold_eco.tcl: clock trim $name $old -> $master"
+    incr count
+  }
+  return $count
+}
+
+# Delay cells in front of the pins that match a pattern, until the pin's hold
+# slack reaches the margin (the libraries' unit, ps), at most three a pin.
+proc pin_hold_margins {margin patterns cell} {
+  set added 0
+  foreach pattern $patterns {
+    foreach pin [get_pins $pattern] {
+      if {[get_property $pin direction] ne "input"} continue
+      for {set count 0} {$count < 3 && [get_property $pin slack_min] < $margin} {incr count} {
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+          -buffer_name eco_pin_hold_$added -net_name eco_pin_hold_net_$added
+        incr added
+      }
+      puts "hold_eco.tcl: [get_full_name $pin] hold [format %.1f [get_property $pin slack_min]] ps after $count delay cells"
+    }
+  }
+  return $added
+}
+
+# One repeater on each net with a pin over its slew limit, halfway between the
+# driver and the middle of the loads. The routed long wires the placement
+# repair did not see.
+proc slew_repeaters {cell} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "hold_eco.tcl: slew repair of $name, which has [llength $driver] drivers"
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      set box [[sta::sta_to_db_inst [$load instance]] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+      -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
+    puts "hold_eco.tcl: repeater eco_repeater_$added on $name at ([format %.1f $x], [format %.1f $y]) um"
+    incr added
+  }
+  return $added
+}
+
+# Route the nets without wires in a session of their own, with every other
+# wire of the block held as a fixed shape, and take the routes back as a
+# route patch. The router's pass over the whole routed top does not converge
+# (runs t40h and t42). Where the router ends on held wires beside new pins,
+# the held nets that it names lose their wires too and the route starts again.
+proc held_route {label rounds} {
+  set block [ord::get_db_block]
+  set work [file join $::env(RESULTS_DIR) held]
+  file mkdir $work
+  set script [file normalize [file join $::hold_eco_dir ../../scripts/route_held.py]]
+  set report $::env(REPORTS_DIR)/6_eco_held_drc.rpt
+  for {set round 1} {1} {incr round} {
+    set names {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend names [$net getName]
+      }
+    }
+    set stream [open $work/nets.txt w]
+    puts $stream [join $names \n]
+    close $stream
+    write_def $work/eco.def
+    exec python3 $script hold --in $work/eco.def --nets $work/nets.txt --lef $::env(TECH_LEF) \
+      --out $work/held.def >@ stdout 2>@ stderr
+    file delete $report
+    set failed [catch {
+      exec env HELD_DEF=$work/held.def HELD_ROUTED_DEF=$work/routed.def \
+        HELD_DRC_REPORT=$report HELD_THREADS=$::env(NUM_CORES) \
+        DETAILED_ROUTE_END_ITERATION=$::route_iterations \
+        openroad -no_splash -exit [file join $::hold_eco_dir route_held.tcl] > $::env(LOG_DIR)/6_eco_held_$round.log 2>@ stderr
+    } message]
+    if {!$failed} break
+    if {$round >= $rounds || ![file exists $report]} {
+      error "hold_eco.tcl: held route, round $round: $message"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    # held nets in a violation are routed again; a new cell on a net that
+    # meets a clock net (whose rule the patch cannot carry) is taken out
+    set released 0
+    set stuck {}
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      set nets {}
+      foreach entry [regexp -all -inline {net:\S+} $sources] {
+        # the report keeps the database's escapes (clknet_leaf_46_u_cpl_router\/lookup_clk)
+        set net [$block findNet [string range $entry 4 end]]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} [string range $entry 4 end]]]
+        }
+        if {$net eq "NULL"} {
+          error "hold_eco.tcl: held route, round $round: $entry of $report is not in the block"
+        }
+        if {![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      set clock 0
+      foreach net $nets {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+          set clock 1
+        }
+      }
+      foreach net $nets {
+        if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr released
+        } elseif {$clock && [$net getWire] eq "NULL"} {
+          foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $::before $name] && $name ni $stuck} {
+              lappend stuck $name
+            }
+          }
+        }
+      }
+    }
+    if {[llength $stuck]} {
+      remove_buffers {*}$stuck
+      puts "hold_eco.tcl: held route, round $round: new cells beside a clock wire taken out: [join $stuck {, }]"
+    }
+    if {!$released && ![llength $stuck]} {
+      error "hold_eco.tcl: held route, round $round: violations on no net that can be routed again ($report)"
+    }
+    puts "hold_eco.tcl: held route, round $round: [llength [regexp -all -inline {violation type:} $text]] violations, $released held nets beside them routed again"
+  }
+  exec python3 $script patch --in $work/routed.def --nets $work/nets.txt --out $work/patch.txt >@ stdout 2>@ stderr
+  set routed [route_patch_apply $work/patch.txt]
+  puts "hold_eco.tcl: $label: [llength $routed] nets routed with every other wire held, in $round rounds"
+  return $routed
+}
+
+# The router's last markers can be the ones that a route patch answers (the
+# router's own reroute of them did not converge on the whole top: run t42,
+# 61 to 491 violations in a 16-minute pass). The patched nets' wires are
+# replaced, and at the end the router's checker, run over every patched net's
+# extent, must find no marker on them.
+set patched {}
+if {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt] && [info exists ::env(HOLD_ECO_ROUTE_PATCH)] &&
+    $::env(HOLD_ECO_ROUTE_PATCH) ne "" &&
+    [route_patch_matches $::env(HOLD_ECO_ROUTE_PATCH) $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
+  set patched [route_patch_apply $::env(HOLD_ECO_ROUTE_PATCH)]
+  puts "hold_eco.tcl: [join $patched {, }] patched"
+}
+
+# flavour changes need no wire, and come before the repair's snapshot of the
+# instances, so that the trimmed buffers keep theirs
+if {[info exists ::env(HOLD_ECO_CLOCK_TRIM)] && $::env(HOLD_ECO_CLOCK_TRIM) ne ""} {
+  puts "hold_eco.tcl: [clock_trims $::env(HOLD_ECO_CLOCK_TRIM)] clock buffers trimmed"
+}
+
 # HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
 # grid script alone.
 if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
@@ -118,7 +321,10 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
     }
   }
 
-  global_route -start_incremental
+  set held [expr {[info exists ::env(HOLD_ECO_ROUTE)] && $::env(HOLD_ECO_ROUTE) eq "held"}]
+  if {!$held} {
+    global_route -start_incremental
+  }
 
   # hold only, with the platform's delay cells; setup paths are not lengthened
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -129,6 +335,16 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   set_dont_use $hold_cells
   unset_dont_use $buffers
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # HOLD_ECO_PIN_HOLD: margin in ps, then pin patterns
+  if {[info exists ::env(HOLD_ECO_PIN_HOLD)] && $::env(HOLD_ECO_PIN_HOLD) ne ""} {
+    set patterns [lassign $::env(HOLD_ECO_PIN_HOLD) pin_margin]
+    puts "hold_eco.tcl: [pin_hold_margins $pin_margin $patterns HB1xp67_ASAP7_75t_L] delay cells in front of $patterns"
+  }
+  if {[info exists ::env(HOLD_ECO_SLEW_CELL)] && $::env(HOLD_ECO_SLEW_CELL) ne ""} {
+    puts "hold_eco.tcl: [slew_repeaters $::env(HOLD_ECO_SLEW_CELL)] repeaters"
+  }
+  report_state "after the repairs"
   # Where the locked rows have no room near a new cell (run t21: 1,013 cells,
   # DPL-0036, most by slice 1's WQE pins in the full left band and in the
   # clamps' channel), the cells that the legalizer names are taken out again
@@ -217,32 +433,20 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
   puts "hold_eco.tcl: $changed instances added or changed, wires of $destroyed nets removed, $unrouted signal nets without wires to route"
 
 
-  global_route -end_incremental
-  set route_args [list -droute_end_iter $route_iterations -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
-
-  eco_route $route_args
+  if {$held} {
+    lappend patched {*}[held_route "repair" 4]
+  } else {
+    global_route -end_incremental
+    set route_args [list -droute_end_iter $::route_iterations -verbose 1 \
+      -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+    eco_route $route_args
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-} elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt] && [info exists ::env(HOLD_ECO_ROUTE_PATCH)] &&
-          $::env(HOLD_ECO_ROUTE_PATCH) ne "" &&
-          [route_patch_matches $::env(HOLD_ECO_ROUTE_PATCH) $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
-  # The router's last markers are the ones that a route patch answers (the
-  # router's own reroute of them did not converge on the whole top: run t42,
-  # 61 to 491 violations in a 16-minute pass). The patched nets' wires are
-  # replaced, and the router's checker, run over the patched nets' extent,
-  # must find no marker on them.
-  set nets [route_patch_apply $::env(HOLD_ECO_ROUTE_PATCH)]
-  set markers [route_patch_check $nets $::env(REPORTS_DIR)/6_eco_patch_drc.rpt]
-  if {$markers} {
-    error "hold_eco.tcl: the patched nets ($nets) have $markers markers of the router's checker ($::env(REPORTS_DIR)/6_eco_patch_drc.rpt)"
-  }
-  puts "hold_eco.tcl: [join $nets {, }] patched, no marker of the router's checker on them"
-  global_connect
-} elseif {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
+} elseif {![llength $patched] && [file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt]} {
   # Nets that the router left in violation lose their wires and are routed
   # again. Run t38's route ended on one short, cpl_data[1551] into slice 3's
   # M6 obstruction by its pin.
@@ -267,10 +471,19 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
       incr destroyed
     }
     global_route -end_incremental
-    eco_route [list -droute_end_iter $route_iterations -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+    eco_route [list -droute_end_iter $::route_iterations -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
     global_connect
   }
   puts "hold_eco.tcl: [llength $names] nets in the router's violations, wires of $destroyed removed and routed again"
+}
+
+if {[llength $patched]} {
+  set markers [route_patch_check $patched $::env(REPORTS_DIR)/6_eco_patch_drc.rpt]
+  if {$markers} {
+    error "hold_eco.tcl: $markers markers of the router's checker on the [llength $patched] patched nets ($::env(REPORTS_DIR)/6_eco_patch_drc.rpt)"
+  }
+  puts "hold_eco.tcl: no marker of the router's checker on the [llength $patched] patched nets"
+  global_connect
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -7,12 +7,12 @@
 # route_patch_markers FILE         the markers that a patch answers, as
 #                                  {type layer x0 y0 x1 y1} in DEF units
 # route_patch_report_markers FILE  the same, read from a router's report
-# route_patch_check NETS REPORT    runs the router's checker over the patched
-#                                  extent (2 um around it) into REPORT, and
-#                                  returns the number of markers on NETS
+# route_patch_check NETS REPORT    runs the router's checker over each patched
+#                                  net's extent (2 um around it) into REPORT,
+#                                  and returns the number of markers on NETS
 # route_patch_apply FILE           rewrites each net's wire; returns the nets,
-#                                  and leaves the extent of their new points
-#                                  in ::route_patch_box (DEF units)
+#                                  and keeps the extent of each net's new
+#                                  points in ::route_patch_boxes (DEF units)
 
 proc route_patch_markers {path} {
   set markers {}
@@ -60,7 +60,9 @@ proc route_patch_apply {path} {
   set lines [split [read $stream] \n]
   close $stream
   set nets {}
-  set ::route_patch_box {}
+  if {![info exists ::route_patch_boxes]} {
+    set ::route_patch_boxes [dict create]
+  }
   set net NULL
   set encoder ""
   set number 0
@@ -108,11 +110,11 @@ proc route_patch_apply {path} {
     while {[regexp {^\(\s*(\S+)\s+(\S+)\s*(\S*)\s*\)\s*(.*)$} $rest -> px py ext rest]} {
       if {$px ne "*"} { set x $px }
       if {$py ne "*"} { set y $py }
-      if {![llength $::route_patch_box]} {
-        set ::route_patch_box [list $x $y $x $y]
+      if {![dict exists $::route_patch_boxes $name]} {
+        dict set ::route_patch_boxes $name [list $x $y $x $y]
       }
-      lassign $::route_patch_box bx0 by0 bx1 by1
-      set ::route_patch_box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x)}] [expr {max($by1, $y)}]]
+      lassign [dict get $::route_patch_boxes $name] bx0 by0 bx1 by1
+      dict set ::route_patch_boxes $name [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x)}] [expr {max($by1, $y)}]]
       if {$ext eq ""} {
         $encoder addPoint $x $y
       } else {
@@ -151,21 +153,33 @@ proc route_patch_matches {patch report} {
   return 0
 }
 
-# The router's checker reads the design once a session: run this once, after
-# every patch is in.
+# The router's checker over each patched net's extent (2 um around it), one
+# window a net: one window over nets spread across the top would hold the
+# whole die (13.4 GB for a 187 x 167 um window).
 proc route_patch_check {nets report} {
-  if {![llength $::route_patch_box]} {
-    error "route_patch.tcl: no patched extent to check"
-  }
   set margin [ord::microns_to_dbu 2.0]
-  lassign $::route_patch_box x0 y0 x1 y1
-  drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-    -output_file $report
-  if {![file exists $report]} {
-    error "route_patch.tcl: the router's checker wrote no $report"
+  set text ""
+  set window 0
+  foreach name $nets {
+    if {![info exists ::route_patch_boxes] || ![dict exists $::route_patch_boxes $name]} {
+      error "route_patch.tcl: no patched extent of $name to check"
+    }
+    lassign [dict get $::route_patch_boxes $name] x0 y0 x1 y1
+    set part $report.$window
+    file delete $part
+    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+      -output_file $part
+    if {![file exists $part]} {
+      error "route_patch.tcl: the router's checker wrote no $part"
+    }
+    set stream [open $part]
+    append text [read $stream]
+    close $stream
+    file delete $part
+    incr window
   }
-  set stream [open $report]
-  set text [read $stream]
+  set stream [open $report w]
+  puts -nonewline $stream $text
   close $stream
   set keys {}
   foreach name $nets {
