@@ -607,6 +607,28 @@ named in the records, reduced for the repository with
      - the router's short mended by the patch; routing and LVS pass
      - as t25
      - the same 185 cells as t42b; port skew 57.0 ps, 5 slew pins at SS, VSS drop 1.81%
+   * - t44
+     - ``wqf_top``
+     - t42's routed database; ECO stage with the routed repair and the held route (see the record)
+     - probe: 74 cells added or changed, 154 nets routed clean in the router's own session in two rounds; the stage stopped on 30 distinct markers of the router's checker on them in the database
+     - -40.5 after the repairs (flow's reference, before the Vt swap)
+     -
+     - +6.0 after the repairs (flow's reference, 6 ps margin)
+     - 0
+     - 30 distinct checker markers on the patched nets
+     - as t25
+     - 47 delay cells, 15 at the retire inputs, 12 repeaters, 5 clock trims; not signed off
+   * - t45
+     - ``wqf_top``
+     - t42's routed database; ECO stage with the route patch, the clock trims of ``flow/wqf_top/clock_trim.txt`` and the Vt swap
+     - GDS, whole recorded sign-off run (see the record)
+     - +33.7 after the swap (flow's reference); sign-off met everywhere, +26.1 at SS
+     -
+     - -7.9 after the swap (flow's reference); sign-off met at SS, -0.9 (TT), -11.5 (FF), 1 to 2 endpoints
+     - 0
+     - DRC, LVS and routing pass
+     - as t25
+     - 178 cells changed flavour by the swap, 5 clock buffers trimmed; port registers within 44.6 ps of the mean (t43: 57.0), 5 slew pins at SS, VSS drop 1.81%
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -630,4 +652,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims).

@@ -24,17 +24,18 @@ again from 23d4468 through the stages of `make signoff`, started one by one
 on 12 threads (`runs/s15_t42_top.rst`). `wqf_slice` reads SIGNOFF PASS (run
 s15, every figure as s14's). `wqf_top` on s15's views (run t42) routed to
 5 router violations at one spot, a short beside slice 1's pin that the
-router could not leave; the ECO stage mends it with a route patch of that
-one net (`flow/wqf_top/route_patch_t42.txt`, applied only to a router
-report with exactly those markers and checked by the router's checker) and
-then swaps Vt (run t43, `runs/t43_top.rst`). The whole `signoff run` of t43
-reads LVS and routing passing, setup met at every corner and mode, hold met
-at SS and -11.5 ps at worst at FF on 1 to 2 endpoints, one port register
-57.0 ps from the mean (limit 50 ps), 5 pins over the slew limit (worst
-392.7 ps, an unrepeated 180 um wire to the core reset's registered copies)
-and the VSS drop at 1.81% (limit 1.8%). With the stale pending rows removed, `signoff run --only lvs,routing`
-passes both. Each open item stands
-in `signoff/pending`.
+router could not leave. The ECO stage mends it with a route patch of that
+one net (`flow/wqf_top/route_patch_t42.txt`, run t43), gives five clock
+buffers another flavour to bring two port registers' branches toward the
+mean arrival (`flow/wqf_top/clock_trim.txt`), and swaps Vt (run t45,
+`runs/t45_top.rst`). The whole `signoff run` of t45 reads DRC, LVS and
+routing passing, setup met at every corner and mode (+26.1 ps at SS), every
+port register within 44.6 ps of the mean (limit 50 ps), and leaves three
+items open: hold -11.5 ps at FF on 1 to 2 endpoints, 5 pins over the slew
+limit (worst 392.7 ps, an unrepeated 180 um wire to the core reset's
+registered copies) and the VSS drop at 1.81% (limit 1.8%). The routed
+repair that would mend the first two does not yet close on the top (run
+t44, `runs/t44_top.rst`). Each open item stands in `signoff/pending`.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -53,12 +54,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 and s15 sign-off (the same figures) |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 and s15 sign-off (the same figures) |
 | slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 and s15 sign-off (the same figures) |
-| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (143 cells to SLVT on the routed database; the flow's routed reference read -51.1 ps before it); t40v: +13.8 ps at SS | t43 sign-off |
-| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input, whose input delay follows a register clocked 54 ps earlier at FF; the ECO stage's hold pass slowed 32 cells; t40v: -14.9 ps at SS on 3 to 4 endpoints | t43 sign-off |
+| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +33.1 ps at SS (+26.1 ps in `func_off`) | t45 sign-off |
+| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input, whose input delay follows a register clocked 54 ps earlier at FF; the ECO stage's hold pass slowed 32 cells | t45 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | the router ended on 5 violations at one spot (t42), mended by the ECO stage's route patch of one net; routing and LVS pass; DRC passes (3 of 3 items) | t43 sign-off |
-| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's top right corner under the notch, 51 um from the nearest VSS feed point), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; maps below | t43 sign-off |
-| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset at the die's left edge, 180 um of wire from their driver with no repeater (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew within 60 ps at every corner; port registers within 50 ps of the mean arrival at SS but `u_req_arb/req_credit[0]` at 57.0 ps in `func` (t40v: 71.9 ps) and a WQE buffer count of slice 3 at 54.1 ps in `func_off` | t43 sign-off |
+| top DRC, LVS | clean | the router ended on 5 violations at one spot (t42), mended by the ECO stage's route patch of one net; routing and LVS pass; DRC passes (3 of 3 items, on 492 of 2,460 windows) | t45 sign-off |
+| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's top right corner under the notch, 51 um from the nearest VSS feed point), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; maps below (t43, the same cells and wires) | t45 sign-off |
+| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset at the die's left edge, 180 um of wire from their driver with no repeater (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew 50.4 ps at TT (limit 60); port registers within 44.2 ps of the mean arrival at SS in `func` and 44.6 ps in `func_off` after the clock trims (t43: 57.0 and 54.1 ps) | t45 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -69,8 +70,8 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t43 and s15: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t43 with s15 |
-| timing across the slice boundary, flat | met, views within a few ps | setup met (+9.2 ps at SS); hold -16.2 ps at FF (TNS -148.2 ps) from the retire stages of slices 0 and 1 into the slices' retire inputs, where the views read +1.4 to +7.0 ps; clock slew passes in the script and is reported failed by the runner, which shares the flat timing's exit code | own flat check on t43 with s15 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t45 (and t43) with s15: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t43 and t45 with s15 |
+| timing across the slice boundary, flat | met, views within a few ps | setup met (+9.2 ps at SS); hold -16.2 ps at FF (TNS -148.2 ps) from the retire stages of slices 0 and 1 into the slices' retire inputs, where the views read +1.4 to +7.0 ps; clock slew passes in the script and is reported failed by the runner, which shares the flat timing's exit code; the same on t45 | own flat checks on t43 and t45 with s15 |
 
 <img src="runs/s15_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s15, worst 2.84 mV">
 <img src="runs/s15_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s15, worst 3.21 mV">
@@ -150,20 +151,27 @@ and s13 every check passed, `runs/t38_top_tree.rst`), and
 paths that miss setup go to their SLVT twins, which have the same outline and
 pins, so no wire changes. The slice's sign-off and the top's views read the
 slice after that stage. `make top-eco` runs `flow/common/hold_eco.tcl` on the
-routed top, which adds the switched rail's joins and pins where the database
-predates them (`flow/wqf_top/eco_grid.tcl`) and can repair hold with delay
-cells and route the touched nets again (`TOP_HOLD_ECO_REPAIR=1`); with the
-repair off it mends the router's last violations: where a route patch
+routed top. It adds the switched rail's joins and pins where the database
+predates them (`flow/wqf_top/eco_grid.tcl`) and, where a route patch
 (`TOP_ROUTE_PATCH`, now `flow/wqf_top/route_patch_t42.txt`) lists exactly
-the markers of the router's report, it rewrites those nets' wires from the
-patch (`flow/common/route_patch.tcl`) and stops if the router's checker finds
-a marker on them; otherwise it routes those nets again. `make
-route-patch-case` (outside CI, on the routed top of run t42's base variant)
-runs that check on a bad patch, which it fails with 1 marker, and on the
-stage's patch. It then runs the same Vt swap as the slice's (`make
-top-eco-setup`). The hold repair is
-off: on run t34 its router passes ended at 997 violations. The top's
-sign-off reads the top after that stage.
+the markers of the router's report, rewrites those nets' wires from the
+patch (`flow/common/route_patch.tcl`). The repair (`TOP_HOLD_ECO_REPAIR=1`)
+then gives the clock buffers of `flow/wqf_top/clock_trim.txt` their
+flavours, adds delay cells where hold misses a 6 ps margin, delay cells in
+front of the slices' retire inputs up to 25 ps of hold (flat timing reads
+them up to 21 ps below the views), and a repeater on each net over its slew
+limit. The nets that it touches are routed with every other wire held
+(`TOP_HOLD_ECO_ROUTE=held`): `scripts/route_held.py` turns every other
+routed net of the DEF into special wiring, `flow/common/route_held.tcl`
+routes the new nets alone in a session of its own, and their wires come back
+as a route patch; held nets in the router's last violations are routed again
+in a further round. The stage stops if the router's checker finds a marker on
+any patched net. `make route-patch-case` (outside CI, on the routed top of
+run t42's base variant) runs that check on a bad patch, which it fails with
+1 marker, and on the stage's patch, and runs the DEF conversion on a wire
+that it does not handle, which it refuses. The stage ends with the same Vt
+swap as the slice's (`make top-eco-setup`). The top's sign-off reads the top
+after that stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, ImageMagick (`magick`, for the IR maps), Rumur (Debian
@@ -227,14 +235,18 @@ and reason. The main ones:
   estimates). Branches without a delay buffer above them stay late: the WQE
   merge's skid registers behind their entry gates at about 640 ps, and the
   request arbiter's port register above.
-* The routed hold repair put 217 delay cells into t34, got past a pin
-  without an access point by its retry, and its eight router passes ended at
-  997 violations; on t40 (probe t40h) its first router pass over the whole
-  top took 25 minutes and left 569 violations, and it was stopped. It stays
-  off. The ECO stage ends with the Vt swap: cells within 30 ps of a setup
-  miss go to SLVT, the drivers of pins over the slew limit too, and cells on
-  paths that miss hold go to a slower flavour where setup leaves room (t40v:
-  185 cells, `runs/t41_top.rst`).
+* The routed repair does not yet close on the top. With the router's pass
+  over the whole routed top it did not converge (t34: 997 violations after
+  eight passes; t40h: 569 after a 25-minute pass). With every other wire
+  held (run t44, `runs/t44_top.rst`) its 154 nets (47 delay cells for hold,
+  15 in front of the retire inputs, 12 repeaters) routed clean in the
+  router's own session in two rounds, and the router's checker then found 30
+  distinct markers on them in the database (corner spacing and end of line
+  against the held wires, which the scratch session does not hold to those
+  rules), so the repair stays off. The ECO stage ends with the Vt swap:
+  cells within 30 ps of a setup miss go to SLVT, the drivers of pins over
+  the slew limit too, and cells on paths that miss hold go to a slower
+  flavour where setup leaves room.
 * The routed tree does not keep the placement estimate's balance: on t40 the
   register groups spread from -36 to +78 ps about their mean at SS, the
   request arbiter's and region 7's branches of delay buffers the latest. A
