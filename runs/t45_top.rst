@@ -72,7 +72,7 @@ failed: clocks; open: ir, slack, electrical``. Clocks failed only on the
 pending row of t43, which had nothing left under it (``nothing fails under
 the pending row wqf_top:clocks: remove the row``); the row was removed, and
 ``signoff run --only clocks`` into ``build/signoff/t45_clocks`` was started
-on the same database; it had not ended when this record was written.
+on the same database: ``PASS clocks 32 of 32 items passed``.
 
 The hold miss at FF, the five slew pins and the VSS drop stay as traced in
 ``runs/t43_top.rst``. The first two need a routed repair, which does not
