@@ -38,7 +38,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --generated DIE_AREA --generated CORE_AREA
 
 .PHONY: top-platform top-slice-views top-flow route-patch-case top-synth top-floorplan top-bumps top-place top-cts top-grt top-route \
-  top-final top-eco top-eco-setup top-balance top-signoff top-early top-image top-route-image top-route-images top-clean
+  top-final top-eco top-eco-setup eco-straps-case top-balance top-signoff top-early top-image top-route-image top-route-images top-clean
 
 top-platform:
 	bash flow/common/platform.sh $(TOP_WORK)/platform/asap7
@@ -108,7 +108,8 @@ top-final:
 # and writes its 6_1_fill.odb; the flow's final report and GDS steps follow. It also adds the switched rail's joins and pins (eco_grid.tcl) where
 # the routed database predates them. Sign-off reads the eco variant
 # (signoff/wqf_top.toml); TOP_HOLD_ECO_MARGIN is the margin in ps.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/eco
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/$(TOP_ECO_VARIANT)
 TOP_HOLD_ECO_MARGIN ?= 6
 # The clock buffers of TOP_CLOCK_TRIM take their flavours in every case. The
 # repair (off) adds delay cells for hold, a repeater on each net over its
@@ -120,17 +121,20 @@ TOP_HOLD_ECO_MARGIN ?= 6
 # database (runs/t44_top.rst), so the repair stays off.
 TOP_HOLD_ECO_REPAIR ?= 0
 TOP_HOLD_ECO_ROUTE ?= held
-TOP_CLOCK_TRIM ?= flow/wqf_top/clock_trim.txt
+TOP_TRIMS ?= flow/wqf_top/clock_trim.txt flow/wqf_top/retire_trim.txt
 TOP_PIN_HOLD ?= 25 u_slice*/ret_*
 TOP_SLEW_CELL ?= BUFx6f_ASAP7_75t_L
 # router passes of each held route; on t44 the last violations stood from the
 # 8th pass on, beside held wires
 TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 12
+# checks of the held route's wires in the database, each followed by a new
+# route of the marked nets with the markers blocked
+TOP_HOLD_ECO_HELD_CHECKS ?= 3
 # route patch for the router's last markers (applied only when the router's
 # report holds exactly the markers that it lists; see the file)
 TOP_ROUTE_PATCH ?= flow/wqf_top/route_patch_t42.txt
 TOP_ORFS = make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/wqf_top/config.mk \
-  WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=$(TOP_ECO_VARIANT) PROJECT_ROOT=$(CURDIR) \
   PLATFORM_DIR=$(abspath $(TOP_WORK))/platform/asap7 "DONT_USE_CELLS=$(TOP_DONT_USE)" "TOP_RTL=$(TOP_RTL)" \
   SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(if $(WQF_NO_SLICE_GDS),WQF_NO_SLICE_GDS=$(WQF_NO_SLICE_GDS))
 top-eco:
@@ -143,10 +147,10 @@ top-eco:
 	if test -f $(TOP_REPORTS)/5_route_drc.rpt; then cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/6_eco_in_drc.rpt; fi
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN) HOLD_ECO_REPAIR=$(TOP_HOLD_ECO_REPAIR) \
-	  HOLD_ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ECO_ROUTE_ITERATIONS) \
+	  HOLD_ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ECO_ROUTE_ITERATIONS) HOLD_ECO_HELD_CHECKS=$(TOP_HOLD_ECO_HELD_CHECKS) \
 	  HOLD_ECO_ROUTE_PATCH=$(if $(TOP_ROUTE_PATCH),$(CURDIR)/$(TOP_ROUTE_PATCH)) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) \
-	  HOLD_ECO_CLOCK_TRIM=$(if $(TOP_CLOCK_TRIM),$(CURDIR)/$(TOP_CLOCK_TRIM)) "HOLD_ECO_PIN_HOLD=$(TOP_PIN_HOLD)" \
+	  "HOLD_ECO_TRIMS=$(addprefix $(CURDIR)/,$(TOP_TRIMS))" "HOLD_ECO_PIN_HOLD=$(TOP_PIN_HOLD)" \
 	  HOLD_ECO_SLEW_CELL=$(TOP_SLEW_CELL)
 	$(MAKE) --no-print-directory top-eco-setup
 
@@ -166,8 +170,24 @@ top-eco-setup:
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 	  VT_SWAP_SETUP_MARGIN=$(TOP_VT_SWAP_SETUP_MARGIN)
+	WQF_STRAPS_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb WQF_STRAPS_REPORT=$(TOP_ECO_RESULTS)/6_eco_straps_drc.rpt \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/eco_straps.tcl > $(TOP_ECO_RESULTS)/6_eco_straps.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_RESULTS)/6_eco_straps.log; exit 1; }
+	grep "^eco_straps.tcl:" $(TOP_ECO_RESULTS)/6_eco_straps.log
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+
+# The strap check's bad case: a strap across a routed M7 wire
+# (slice_req_addr[249] at x = 384.784 um) must fail it. Needs a routed top.
+STRAPS_CASE = $(TOP_WORK)/straps_case
+eco-straps-case:
+	test -f $(TOP_ECO_RESULTS)/6_final.odb || { echo "eco-straps-case: no routed top in $(TOP_ECO_RESULTS)"; exit 1; }
+	mkdir -p $(STRAPS_CASE)
+	cp $(TOP_ECO_RESULTS)/6_eco_in.odb $(STRAPS_CASE)/bad.odb
+	! WQF_STRAPS_X=384.784 WQF_STRAPS_ODB=$(STRAPS_CASE)/bad.odb WQF_STRAPS_REPORT=$(STRAPS_CASE)/bad.rpt \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/eco_straps.tcl > $(STRAPS_CASE)/bad.log 2>&1
+	grep -q "markers of the router's checker at the new straps" $(STRAPS_CASE)/bad.log
+	@echo "eco-straps-case: the strap across slice_req_addr[249] fails the check"
 
 # slices against the top's registers, one corner a session
 TOP_BALANCE_DB ?= $(TOP_RESULTS)/4_cts.odb

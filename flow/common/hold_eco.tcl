@@ -98,10 +98,11 @@ proc eco_route {route_args} {
   }
 }
 
-# Clock buffers given another flavour of the same outline, one "instance
-# master" a line: a port register's branch moved toward the mean arrival
-# with no new wire.
-proc clock_trims {path} {
+# Cells given another flavour of the same outline, one "instance master" a
+# line: a port register's clock branch moved toward the mean arrival, or a
+# launch made slower for hold, with no new wire.
+proc flavour_trims {path} {
+  set block [ord::get_db_block]
   set stream [open $path]
   set lines [split [read $stream] \n]
   close $stream
@@ -109,22 +110,25 @@ proc clock_trims {path} {
   foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line]} continue
-    if {[llength $line] != 2} {
+    # names keep the database's escapes (g_slice\[0\].u_ret_stage/_13_), so no list parsing
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
       error "hold_eco.tcl: $path: not read: $line"
     }
-    lassign $line name master
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "hold_eco.tcl: $path names $name, which is not in the block"
     }
     set old [[$inst getMaster] getName]
-    if {[regsub {_(R|L|SL)$} $old {} ] ne [regsub {_(R|L|SL)$} $master {}]} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL" || [regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}]} {
       error "hold_eco.tcl: $path gives $name ($old) the master $master, which is not a flavour of it"
     }
-    unset_dont_touch [get_cells $name]
-    replace_cell [get_cells $name] $master
-    set_dont_touch [get_cells $name]
-    puts "hold_eco.tcl: clock trim $name $old -> $master"
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $cell]} {
+      error "hold_eco.tcl: $name could not take the master $master"
+    }
+    $inst setDoNotTouch 1
+    puts "hold_eco.tcl: flavour trim $name $old -> $master"
     incr count
   }
   return $count
@@ -214,8 +218,13 @@ proc held_route {label rounds} {
     exec python3 $script hold --in $work/eco.def --nets $work/nets.txt --lef $::env(TECH_LEF) \
       --out $work/held.def >@ stdout 2>@ stderr
     file delete $report
+    set stream [open $work/blockages.txt w]
+    foreach box $::held_blockages {
+      puts $stream $box
+    }
+    close $stream
     set failed [catch {
-      exec env HELD_DEF=$work/held.def HELD_ROUTED_DEF=$work/routed.def \
+      exec env HELD_DEF=$work/held.def HELD_ROUTED_DEF=$work/routed.def HELD_BLOCKAGES=$work/blockages.txt \
         HELD_DRC_REPORT=$report HELD_THREADS=$::env(NUM_CORES) \
         DETAILED_ROUTE_END_ITERATION=$::route_iterations \
         openroad -no_splash -exit [file join $::hold_eco_dir route_held.tcl] > $::env(LOG_DIR)/6_eco_held_$round.log 2>@ stderr
@@ -281,6 +290,63 @@ proc held_route {label rounds} {
   return $routed
 }
 
+# Markers of the router's checker on patched nets, from a report of
+# route_patch_check and off its tiles' edges: the nets to route again (the
+# patched ones and their held neighbours in a marker), and, where the
+# neighbour keeps its wire, the marker's box on its layer grown by the reach
+# (DEF units) as a blockage "layer x0 y0 x1 y1". On run t46 the same 17 corner
+# spacing markers came back after three rounds with blockages alone.
+proc patch_markers {report nets reach} {
+  set keys [dict create]
+  foreach name $nets {
+    dict set keys [string map {\\ {}} $name] $name
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set block [ord::get_db_block]
+  set hit {}
+  set boxes {}
+  foreach entry [route_patch_report_entries $text] {
+    lassign $entry - sources x0 y0 x1 y1 layer
+    set mine {}
+    set others {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set key [string map {\\ {}} [string range $source 4 end]]
+      if {[dict exists $keys $key]} {
+        lappend mine [dict get $keys $key]
+      } else {
+        lappend others [string range $source 4 end]
+      }
+    }
+    if {![llength $mine]} continue
+    # a held neighbour without a rule is routed again with the patched net,
+    # so that the router sees both wires as its own
+    set released 0
+    foreach name $others {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+      lappend mine [$net getName]
+      incr released
+    }
+    foreach name $mine {
+      if {$name ni $hit} {
+        lappend hit $name
+      }
+    }
+    if {$released} continue
+    set box [list $layer [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+      [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+    if {$box ni $boxes} {
+      lappend boxes $box
+    }
+  }
+  return [list $hit $boxes]
+}
+
 # The router's last markers can be the ones that a route patch answers (the
 # router's own reroute of them did not converge on the whole top: run t42,
 # 61 to 491 violations in a 16-minute pass). The patched nets' wires are
@@ -295,9 +361,11 @@ if {[file exists $::env(RESULTS_DIR)/6_eco_in_drc.rpt] && [info exists ::env(HOL
 }
 
 # flavour changes need no wire, and come before the repair's snapshot of the
-# instances, so that the trimmed buffers keep theirs
-if {[info exists ::env(HOLD_ECO_CLOCK_TRIM)] && $::env(HOLD_ECO_CLOCK_TRIM) ne ""} {
-  puts "hold_eco.tcl: [clock_trims $::env(HOLD_ECO_CLOCK_TRIM)] clock buffers trimmed"
+# instances, so that the trimmed cells keep theirs
+if {[info exists ::env(HOLD_ECO_TRIMS)]} {
+  foreach path $::env(HOLD_ECO_TRIMS) {
+    puts "hold_eco.tcl: [flavour_trims $path] cells of $path trimmed"
+  }
 }
 
 # HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
@@ -434,7 +502,48 @@ if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {
 
 
   if {$held} {
-    lappend patched {*}[held_route "repair" 4]
+    # Nets whose new wires the real database's checker marks are routed
+    # again with a blockage over each marker, up to HOLD_ECO_HELD_CHECKS
+    # times. A marker between a rerouted net and one checked before lies in
+    # the rerouted net's window, so each check covers the nets routed since
+    # the last one, and a clean check clears every net of the repair.
+    set ::held_blockages {}
+    set repaired [held_route "repair" 4]
+    set rounds [expr {[info exists ::env(HOLD_ECO_HELD_CHECKS)] ? $::env(HOLD_ECO_HELD_CHECKS) : 0}]
+    set reach [ord::microns_to_dbu 0.05]
+    set recheck $repaired
+    set cleared 0
+    for {set check 1} {$check <= $rounds} {incr check} {
+      set report $::env(REPORTS_DIR)/6_eco_held_check_$check.rpt
+      set markers [route_patch_check $recheck $report]
+      if {!$markers} {
+        set cleared 1
+        break
+      }
+      lassign [patch_markers $report $recheck $reach] nets boxes
+      if {![llength $nets]} {
+        error "hold_eco.tcl: held check $check: $markers markers on patched nets that were not read back from $report"
+      }
+      lappend ::held_blockages {*}$boxes
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "hold_eco.tcl: held check $check: $markers markers on [llength $nets] nets ([join $nets {, }]), routed again with [llength $::held_blockages] blockages"
+      set recheck [held_route "repair, check $check" 4]
+      foreach name $recheck {
+        if {$name ni $repaired} {
+          lappend repaired $name
+        }
+      }
+    }
+    if {!$cleared} {
+      lappend patched {*}$repaired
+    } else {
+      puts "hold_eco.tcl: no marker of the router's checker on the [llength $repaired] nets of the held route, after $check checks"
+    }
   } else {
     global_route -end_incremental
     set route_args [list -droute_end_iter $::route_iterations -verbose 1 \

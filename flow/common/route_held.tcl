@@ -23,6 +23,31 @@ if {[llength $warnings]} {
   error "route_held.tcl: [llength $warnings] warnings reading $::env(HELD_DEF)"
 }
 
+# Boxes where the real database's checker found a marker on an earlier
+# round's wire, one "layer x0 y0 x1 y1" (DEF units) a line. The router here
+# does not hold new wires to the corner and end-of-line rules against held
+# special wiring (run t44), so those places are kept free of new wires.
+set blockages 0
+if {[info exists ::env(HELD_BLOCKAGES)] && $::env(HELD_BLOCKAGES) ne ""} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set stream [open $::env(HELD_BLOCKAGES)]
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s*(\S+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*$} $line -> name x0 y0 x1 y1]} {
+      error "route_held.tcl: $::env(HELD_BLOCKAGES): not read: $line"
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "route_held.tcl: $::env(HELD_BLOCKAGES): no layer $name"
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr blockages
+  }
+  close $stream
+}
+puts "route_held.tcl: $blockages blockages where earlier wires met a held wire"
+
 # layers as the top's route
 source $::env(FASTROUTE_TCL)
 global_route -verbose

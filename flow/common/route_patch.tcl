@@ -10,6 +10,7 @@
 # route_patch_check NETS REPORT    runs the router's checker over each patched
 #                                  net's extent (2 um around it) into REPORT,
 #                                  and returns the number of markers on NETS
+#                                  off the edges of the checker's tiles
 # route_patch_apply FILE           rewrites each net's wire; returns the nets,
 #                                  and keeps the extent of each net's new
 #                                  points in ::route_patch_boxes (DEF units)
@@ -153,6 +154,42 @@ proc route_patch_matches {patch report} {
   return 0
 }
 
+# True when a marker's box (um) touches the edge of one of the checker's
+# tiles. drt::check_drc works in tiles of 7 by 7 global-routing cells (3.99 um
+# on the top) and reports false markers along their edges, which sign-off's
+# routing check leaves out as well. On run t46's first check of its held
+# route, 228 distinct markers lay on such edges, on patched and untouched nets
+# alike, and the other 17 were corner spacing on patched nets.
+proc route_patch_tile_edge {x0 y0 x1 y1} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set reach 0.06
+  foreach {low high} [list $x0 $x1 $y0 $y1] axis {x y} {
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set origin [ord::dbu_to_microns [lindex $lines 0]]
+    set tile [expr {7 * [ord::dbu_to_microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]}]
+    foreach value [list $low $high] {
+      set offset [expr {fmod($value - $origin, $tile)}]
+      if {$offset < $reach || $tile - $offset < $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Markers of a checker's report, each {type sources x0 y0 x1 y1 layer} in um,
+# without those on the edges of its tiles.
+proc route_patch_report_entries {text} {
+  set entries {}
+  foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type:\s*([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+    if {![route_patch_tile_edge $x0 $y0 $x1 $y1]} {
+      lappend entries [list $type $sources $x0 $y0 $x1 $y1 $layer]
+    }
+  }
+  return $entries
+}
+
 # The router's checker over each patched net's extent (2 um around it), one
 # window a net: one window over nets spread across the top would hold the
 # whole die (13.4 GB for a 187 x 167 um window).
@@ -186,8 +223,10 @@ proc route_patch_check {nets report} {
     lappend keys "net:[string map {[ {\[} ] {\]}} $name]"
   }
   set hits 0
-  foreach line [split $text \n] {
-    set line "[string trim $line] "
+  set total [regexp -all {violation type:} $text]
+  set entries [route_patch_report_entries $text]
+  foreach entry $entries {
+    set line "[string trim [lindex $entry 1]] "
     foreach key $keys {
       if {[string first "$key " $line] >= 0} {
         incr hits
@@ -195,5 +234,6 @@ proc route_patch_check {nets report} {
       }
     }
   }
+  puts "route_patch.tcl: [expr {$total - [llength $entries]}] of the checker's $total markers lie on its tiles' edges and are left out; $hits of the rest are on patched nets"
   return $hits
 }
