@@ -7,13 +7,16 @@
 # route_patch_markers FILE         the markers that a patch answers, as
 #                                  {type layer x0 y0 x1 y1} in DEF units
 # route_patch_report_markers FILE  the same, read from a router's report
-# route_patch_check NETS REPORT    runs the router's checker over each patched
+# route_patch_check NETS REPORT    runs the router's checker, in a session of
+#                                  its own (route_check.tcl), over each patched
 #                                  net's extent (2 um around it) into REPORT,
 #                                  and returns the number of markers on NETS
 #                                  off the edges of the checker's tiles
 # route_patch_apply FILE           rewrites each net's wire; returns the nets,
 #                                  and keeps the extent of each net's new
 #                                  points in ::route_patch_boxes (DEF units)
+
+set ::route_patch_dir [file dirname [file normalize [info script]]]
 
 proc route_patch_markers {path} {
   set markers {}
@@ -195,28 +198,30 @@ proc route_patch_report_entries {text} {
 # whole die (13.4 GB for a 187 x 167 um window).
 proc route_patch_check {nets report} {
   set margin [ord::microns_to_dbu 2.0]
-  set text ""
-  set window 0
+  set windows $report.windows
+  set stream [open $windows w]
   foreach name $nets {
     if {![info exists ::route_patch_boxes] || ![dict exists $::route_patch_boxes $name]} {
+      close $stream
       error "route_patch.tcl: no patched extent of $name to check"
     }
     lassign [dict get $::route_patch_boxes $name] x0 y0 x1 y1
-    set part $report.$window
-    file delete $part
-    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-      -output_file $part
-    if {![file exists $part]} {
-      error "route_patch.tcl: the router's checker wrote no $part"
-    }
-    set stream [open $part]
-    append text [read $stream]
-    close $stream
-    file delete $part
-    incr window
+    puts $stream "[expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]"
   }
-  set stream [open $report w]
-  puts -nonewline $stream $text
+  close $stream
+  set database $report.odb
+  file delete $report
+  odb::write_db [ord::get_db] $database
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec env ROUTE_CHECK_DB=$database ROUTE_CHECK_WINDOWS=$windows ROUTE_CHECK_REPORT=$report \
+    openroad -no_splash -threads $threads -exit [file join $::route_patch_dir route_check.tcl] \
+    > $report.log 2>@ stderr
+  file delete $database
+  if {![file exists $report]} {
+    error "route_patch.tcl: the checker's session wrote no $report (see $report.log)"
+  }
+  set stream [open $report]
+  set text [read $stream]
   close $stream
   set keys {}
   foreach name $nets {
