@@ -111,14 +111,15 @@ top-final:
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/$(TOP_ECO_VARIANT)
 TOP_HOLD_ECO_MARGIN ?= 6
-# The clock buffers of TOP_CLOCK_TRIM take their flavours in every case. The
-# repair (off) adds delay cells for hold, a repeater on each net over its
-# slew limit and delay cells in front of the slices' retire inputs (whose hold
-# flat timing reads up to 21 ps below the views). With TOP_HOLD_ECO_ROUTE=held
-# the nets that it touches are routed with every other wire held (held_route
-# in hold_eco.tcl); on run t44 that routed 154 nets clean in the router's own
-# session, and the router's checker then found 30 markers on them in the
-# database (runs/t44_top.rst), so the repair stays off.
+# The cells of TOP_TRIMS take their flavours in every case. The repair (off)
+# adds delay cells for hold, a repeater on each net over its slew limit and
+# delay cells in front of the slices' retire inputs (whose hold flat timing
+# reads up to 21 ps below the views). With TOP_HOLD_ECO_ROUTE=held the nets
+# that it touches are routed with every other wire held (held_route in
+# hold_eco.tcl), and the router's checker, in a session of its own, must then
+# find no marker on them. On run t46 (12 threads) 157 nets came back clean
+# after three checks, and the VSS straps that follow the Vt swap then shorted
+# to a rerouted M7 wire (runs/t46_top.rst), so the repair stays off.
 TOP_HOLD_ECO_REPAIR ?= 0
 TOP_HOLD_ECO_ROUTE ?= held
 TOP_TRIMS ?= flow/wqf_top/clock_trim.txt flow/wqf_top/retire_trim.txt
@@ -128,8 +129,8 @@ TOP_SLEW_CELL ?= BUFx6f_ASAP7_75t_L
 # 8th pass on, beside held wires
 TOP_HOLD_ECO_ROUTE_ITERATIONS ?= 12
 # checks of the held route's wires in the database, each followed by a new
-# route of the marked nets with the markers blocked
-TOP_HOLD_ECO_HELD_CHECKS ?= 3
+# route of the marked nets with their held neighbours (t46: 32, 8, then none)
+TOP_HOLD_ECO_HELD_CHECKS ?= 4
 # route patch for the router's last markers (applied only when the router's
 # report holds exactly the markers that it lists; see the file)
 TOP_ROUTE_PATCH ?= flow/wqf_top/route_patch_t42.txt

@@ -161,11 +161,12 @@ proc route_patch_matches {patch report} {
 # tiles. drt::check_drc works in tiles of 7 by 7 global-routing cells (3.99 um
 # on the top) and reports false markers along their edges, which sign-off's
 # routing check leaves out as well. On run t46's first check of its held
-# route, 228 distinct markers lay on such edges, on patched and untouched nets
-# alike, and the other 17 were corner spacing on patched nets.
+# route, 228 distinct markers lay within 30 nm of such edges, on patched and
+# untouched nets alike, and the other 17 were corner spacing on patched nets.
+# A reach of 60 nm hid a corner spacing marker 58 nm from an edge there.
 proc route_patch_tile_edge {x0 y0 x1 y1} {
   set grid [[ord::get_db_block] getGCellGrid]
-  set reach 0.06
+  set reach 0.036
   foreach {low high} [list $x0 $x1 $y0 $y1] axis {x y} {
     set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
     set origin [ord::dbu_to_microns [lindex $lines 0]]
