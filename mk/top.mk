@@ -152,7 +152,8 @@ top-eco:
 	  HOLD_ECO_ROUTE_PATCH=$(if $(TOP_ROUTE_PATCH),$(CURDIR)/$(TOP_ROUTE_PATCH)) \
 	  HOLD_ECO_PINS_TCL=$(CURDIR)/flow/wqf_top/eco_grid.tcl HOLD_ECO_ROUTE=$(TOP_HOLD_ECO_ROUTE) \
 	  "HOLD_ECO_TRIMS=$(addprefix $(CURDIR)/,$(TOP_TRIMS))" "HOLD_ECO_PIN_HOLD=$(TOP_PIN_HOLD)" \
-	  HOLD_ECO_SLEW_CELL=$(TOP_SLEW_CELL)
+	  HOLD_ECO_SLEW_CELL=$(TOP_SLEW_CELL) HOLD_ECO_STRAPS_TCL=$(CURDIR)/flow/wqf_top/eco_straps.tcl \
+	  WQF_STRAPS_REPORT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco_straps_drc.rpt
 	$(MAKE) --no-print-directory top-eco-setup
 
 # Setup on the routed database after the hold repair, by Vt swap alone, which
@@ -171,10 +172,6 @@ top-eco-setup:
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cd $(TOP_WORK) && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 	  VT_SWAP_SETUP_MARGIN=$(TOP_VT_SWAP_SETUP_MARGIN)
-	WQF_STRAPS_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb WQF_STRAPS_REPORT=$(TOP_ECO_RESULTS)/6_eco_straps_drc.rpt \
-	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/wqf_top/eco_straps.tcl > $(TOP_ECO_RESULTS)/6_eco_straps.log 2>&1 \
-	  || { tail -20 $(TOP_ECO_RESULTS)/6_eco_straps.log; exit 1; }
-	grep "^eco_straps.tcl:" $(TOP_ECO_RESULTS)/6_eco_straps.log
 	cd $(TOP_WORK) && $(TOP_ORFS) do-6_report do-gds
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 

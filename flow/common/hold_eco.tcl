@@ -368,6 +368,11 @@ if {[info exists ::env(HOLD_ECO_TRIMS)]} {
   }
 }
 
+# power straps that the level adds on the routed grid, ahead of any new wire
+if {[info exists ::env(HOLD_ECO_STRAPS_TCL)] && $::env(HOLD_ECO_STRAPS_TCL) ne ""} {
+  source $::env(HOLD_ECO_STRAPS_TCL)
+}
+
 # HOLD_ECO_REPAIR = 0 leaves the timing and the wires as routed, for the
 # grid script alone.
 if {![info exists ::env(HOLD_ECO_REPAIR)] || $::env(HOLD_ECO_REPAIR)} {

@@ -8,7 +8,13 @@
 # instead of 10.8, and joins the M6 and M8 straps as the grid's own straps do.
 # Two of them read 1.59% on t45's database. Signal wires on M7 there are the
 # completion port's pin stubs above y = 280 um, clear of the straps.
-read_db $::env(WQF_STRAPS_ODB)
+# Sourced by the ECO stage ahead of its repair, so that the held route sees
+# the straps (run t46 rerouted an M7 wire onto one), or run alone on
+# WQF_STRAPS_ODB.
+set alone [info exists ::env(WQF_STRAPS_ODB)]
+if {$alone} {
+  read_db $::env(WQF_STRAPS_ODB)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
@@ -104,4 +110,6 @@ if {$markers} {
   error "eco_straps.tcl: $markers markers of the router's checker at the new straps ($report)"
 }
 puts "eco_straps.tcl: no marker of the router's checker at the [llength $boxes] new straps"
-write_db $::env(WQF_STRAPS_ODB)
+if {$alone} {
+  write_db $::env(WQF_STRAPS_ODB)
+}
