@@ -629,6 +629,28 @@ named in the records, reduced for the repository with
      - DRC, LVS and routing pass
      - as t25
      - 178 cells changed flavour by the swap, 5 clock buffers trimmed; port registers within 44.6 ps of the mean (t43: 57.0), 5 slew pins at SS, VSS drop 1.81%
+   * - t46
+     - ``wqf_top``
+     - t42's routed database; ECO stage of 01e4d15 to fcf7140 with the routed repair on (see the record)
+     - probe: the held route's 157 nets came back with no checker marker after three checks; the VSS straps after the Vt swap then failed their check, no database written
+     -
+     -
+     -
+     - 0
+     - a short of a strap with ``hcpl_data[427]`` on M7, one corner spacing marker
+     - as t25
+     - 45 delay cells, 8 at the retire inputs, 12 repeaters; not signed off
+   * - t46v
+     - ``wqf_top``
+     - t42's routed database; ECO stage of 01e4d15 with the repair off (route patch, clock and retire trims, Vt swap, two VSS straps)
+     - GDS, recorded sign-off run ended by the session before DRC, levels and goals (see the record)
+     - +33.7 (SS, func), +26.1 (func_off)
+     -
+     - met at SS, -0.9 (TT), -10.3 (FF)
+     - 0
+     - routing and LVS pass; DRC not ended
+     - as t25
+     - 178 cells changed flavour by the swap, 53 trimmed; 5 slew pins at SS, VSS drop 1.59%; database lost with the machine
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -652,4 +674,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps).

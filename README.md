@@ -25,17 +25,24 @@ on 12 threads (`runs/s15_t42_top.rst`). `wqf_slice` reads SIGNOFF PASS (run
 s15, every figure as s14's). `wqf_top` on s15's views (run t42) routed to
 5 router violations at one spot, a short beside slice 1's pin that the
 router could not leave. The ECO stage mends it with a route patch of that
-one net (`flow/wqf_top/route_patch_t42.txt`, run t43), gives five clock
-buffers another flavour to bring two port registers' branches toward the
-mean arrival (`flow/wqf_top/clock_trim.txt`), and swaps Vt (run t45,
-`runs/t45_top.rst`). The whole `signoff run` of t45 reads DRC, LVS and
+one net (`flow/wqf_top/route_patch_t42.txt`), gives five clock buffers
+another flavour to bring two port registers' branches toward the mean
+arrival (`flow/wqf_top/clock_trim.txt`) and swaps Vt. The delivered layout
+is run t45 (`runs/t45_top.rst`), made by the ECO stage as it stood from
+fe9183b to b069c42 (`make top-eco` with the repair off); from 01e4d15 the
+stage also gives the retire stages of slices 0 and 1 a slower flavour
+(`flow/wqf_top/retire_trim.txt`) and adds two VSS straps on M7 over the
+hub's top right corner (`flow/wqf_top/eco_straps.tcl`) in every case, so it
+no longer makes t45. The whole `signoff run` of t45 reads DRC, LVS and
 routing passing, setup met at every corner and mode (+26.1 ps at SS), every
 port register within 44.6 ps of the mean (limit 50 ps), and leaves three
 items open: hold -11.5 ps at FF on 1 to 2 endpoints, 5 pins over the slew
 limit (worst 392.7 ps, an unrepeated 180 um wire to the core reset's
-registered copies) and the VSS drop at 1.81% (limit 1.8%). The routed
-repair that would mend the first two does not yet close on the top (run
-t44, `runs/t44_top.rst`). Each open item stands in `signoff/pending`.
+registered copies) and the VSS drop at 1.81% (limit 1.8%). No layout after
+t45 has been signed off: run t46v, the stage of 01e4d15 with the repair
+off, read VSS 1.59% and the other figures of t45 in the checks that ended
+before its session did (`runs/t46_top.rst`). Each open item stands in
+`signoff/pending`.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -155,23 +162,28 @@ routed top. It adds the switched rail's joins and pins where the database
 predates them (`flow/wqf_top/eco_grid.tcl`) and, where a route patch
 (`TOP_ROUTE_PATCH`, now `flow/wqf_top/route_patch_t42.txt`) lists exactly
 the markers of the router's report, rewrites those nets' wires from the
-patch (`flow/common/route_patch.tcl`). The repair (`TOP_HOLD_ECO_REPAIR=1`)
-then gives the clock buffers of `flow/wqf_top/clock_trim.txt` their
-flavours, adds delay cells where hold misses a 6 ps margin, delay cells in
-front of the slices' retire inputs up to 25 ps of hold (flat timing reads
-them up to 21 ps below the views), and a repeater on each net over its slew
-limit. The nets that it touches are routed with every other wire held
-(`TOP_HOLD_ECO_ROUTE=held`): `scripts/route_held.py` turns every other
-routed net of the DEF into special wiring, `flow/common/route_held.tcl`
+patch (`flow/common/route_patch.tcl`). It then gives the cells of
+`TOP_TRIMS` their flavours (`flow/wqf_top/clock_trim.txt`,
+`flow/wqf_top/retire_trim.txt`), adds the VSS straps of
+`flow/wqf_top/eco_straps.tcl` with the grid's own vias and checks them with
+the router's checker (`make eco-straps-case`, outside CI, shows that check
+failing on a strap across a routed wire). The repair (`TOP_HOLD_ECO_REPAIR=1`,
+off) adds delay cells where hold misses a 6 ps margin, delay cells in front
+of the slices' retire inputs up to 25 ps of hold, and a repeater on each net
+over its slew limit. The nets that it touches are routed with every other
+wire held (`TOP_HOLD_ECO_ROUTE=held`): `scripts/route_held.py` turns every
+other routed net of the DEF into special wiring, `flow/common/route_held.tcl`
 routes the new nets alone in a session of its own, and their wires come back
-as a route patch; held nets in the router's last violations are routed again
-in a further round. The stage stops if the router's checker finds a marker on
-any patched net. `make route-patch-case` (outside CI, on the routed top of
-run t42's base variant) runs that check on a bad patch, which it fails with
-1 marker, and on the stage's patch, and runs the DEF conversion on a wire
-that it does not handle, which it refuses. The stage ends with the same Vt
-swap as the slice's (`make top-eco-setup`). The top's sign-off reads the top
-after that stage.
+as a route patch. The router's checker then runs over each patched net in a
+session of its own (`flow/common/route_check.tcl`), leaving out the false
+markers on its tiles' edges, and a net that it marks is routed again with
+its held neighbour in the marker; the stage stops if a marker is left.
+`make route-patch-case` (outside CI, on the routed top of run t42's base
+variant) runs that check on a bad patch, which it fails with 1 marker, and
+on the stage's patch, and runs the DEF conversion on a wire that it does not
+handle, which it refuses. The stage ends with the same Vt swap as the
+slice's (`make top-eco-setup`). The top's sign-off reads the top after that
+stage.
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, ImageMagick (`magick`, for the IR maps), Rumur (Debian
@@ -235,18 +247,17 @@ and reason. The main ones:
   estimates). Branches without a delay buffer above them stay late: the WQE
   merge's skid registers behind their entry gates at about 640 ps, and the
   request arbiter's port register above.
-* The routed repair does not yet close on the top. With the router's pass
-  over the whole routed top it did not converge (t34: 997 violations after
-  eight passes; t40h: 569 after a 25-minute pass). With every other wire
-  held (run t44, `runs/t44_top.rst`) its 154 nets (47 delay cells for hold,
-  15 in front of the retire inputs, 12 repeaters) routed clean in the
-  router's own session in two rounds, and the router's checker then found 30
-  distinct markers on them in the database (corner spacing and end of line
-  against the held wires, which the scratch session does not hold to those
-  rules), so the repair stays off. The ECO stage ends with the Vt swap:
-  cells within 30 ps of a setup miss go to SLVT, the drivers of pins over
-  the slew limit too, and cells on paths that miss hold go to a slower
-  flavour where setup leaves room.
+* The routed repair is not applied. With the router's pass over the whole
+  routed top it did not converge (t34, t40h). With every other wire held and
+  the checker in a session of its own (run t46, `runs/t46_top.rst`), its
+  157 nets (45 delay cells for hold, 8 in front of the retire inputs, 12
+  repeaters) came back with no marker after three checks, and the VSS straps,
+  which then followed the Vt swap, shorted to an M7 wire that the held route
+  had moved under one of them. The straps now come ahead of the repair; the
+  stage has not yet run in that order with the repair on. The ECO stage ends
+  with the Vt swap: cells within 30 ps of a setup miss go to SLVT, the
+  drivers of pins over the slew limit too, and cells on paths that miss hold
+  go to a slower flavour where setup leaves room.
 * The routed tree does not keep the placement estimate's balance: on t40 the
   register groups spread from -36 to +78 ps about their mean at SS, the
   request arbiter's and region 7's branches of delay buffers the latest. A
