@@ -1440,8 +1440,9 @@ in metal.
      - the slice's pins, 0.288 µm, a pair every 5.4 µm
      - the top's
    * - M7
-     - 0.544 µm, a pair every 21.6 µm, and a pair in each channel between
-       slices side by side that the lattice leaves empty
+     - 0.544 µm, a pair every 21.6 µm, a pair in each channel between
+       slices side by side that the lattice leaves empty, and two more
+       ``VSS`` straps over the hub's corner under the notch
      - 0.544 µm, a pair every 21.6 µm from the slice's left edge, and
        ``VDDS`` on the slice's middle line with ``VSS`` 1.088 µm to either
        side
@@ -1450,6 +1451,14 @@ in metal.
      - 2.0 µm, a pair every 6.0 µm
      - 2.0 µm, a pair every 6.0 µm, on the top's lattice
      - the top's
+
+The hub's corner under the notch, by the completion port, draws about twice
+the current of the rest of the hub's top edge, and its nearest ``VSS`` bumps
+stand 58 and 67 µm away. Two more ``VSS`` straps on M7 stand there, at
+x = 360.568 and 382.168 µm from y = 241.08 to 279.5 µm, midway between the
+lattice's ``VSS`` straps and below the port's pin stubs, so that the M6
+straps carry that current 5.4 µm to M7 instead of 10.8. They are added on
+the routed layout by the ECO stage (``flow/wqf_top/eco_straps.tcl``).
 
 The vias are arrays at every crossing of two straps of one net. Between M6 and
 M7 the 32 nm cuts stand at a 78 nm pitch, 46 nm apart against the deck's 45

@@ -111,16 +111,16 @@ top-final:
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/wqf_top/$(TOP_ECO_VARIANT)
 TOP_HOLD_ECO_MARGIN ?= 6
-# The cells of TOP_TRIMS take their flavours in every case. The repair (off)
-# adds delay cells for hold, a repeater on each net over its slew limit and
-# delay cells in front of the slices' retire inputs (whose hold flat timing
-# reads up to 21 ps below the views). With TOP_HOLD_ECO_ROUTE=held the nets
-# that it touches are routed with every other wire held (held_route in
-# hold_eco.tcl), and the router's checker, in a session of its own, must then
-# find no marker on them. On run t46 (12 threads) 157 nets came back clean
-# after three checks, and the VSS straps that follow the Vt swap then shorted
-# to a rerouted M7 wire (runs/t46_top.rst), so the repair stays off.
-TOP_HOLD_ECO_REPAIR ?= 0
+# The cells of TOP_TRIMS take their flavours and the VSS straps of
+# eco_straps.tcl go in, in every case. The repair then adds delay cells for
+# hold, a repeater on each net over its slew limit and delay cells in front of
+# the slices' retire inputs (whose hold flat timing reads up to 21 ps below
+# the views). With TOP_HOLD_ECO_ROUTE=held the nets that it touches are routed
+# with every other wire held (held_route in hold_eco.tcl), and the router's
+# checker, in a session of its own, must then find no marker on them. On run
+# t47 (8 threads) 156 nets came back clean after three checks
+# (runs/t47_top.rst).
+TOP_HOLD_ECO_REPAIR ?= 1
 TOP_HOLD_ECO_ROUTE ?= held
 TOP_TRIMS ?= flow/wqf_top/clock_trim.txt flow/wqf_top/retire_trim.txt
 TOP_PIN_HOLD ?= 25 u_slice*/ret_*

@@ -651,6 +651,39 @@ named in the records, reduced for the repository with
      - routing and LVS pass; DRC not ended
      - as t25
      - 178 cells changed flavour by the swap, 53 trimmed; 5 slew pins at SS, VSS drop 1.59%; database lost with the machine
+   * - s16
+     - ``wqf_slice``
+     - 1d2514f (unchanged at 23d4468), flow of a6dd8aa, from an empty build folder
+     - routed (12 threads, 2,808 s), GDS, Vt swap of 82 cells, whole recorded sign-off run: SIGNOFF PASS
+     - +11.4 after the swap; sign-off +11.4 at SS
+     - 0
+     - sign-off +14.3 (SS), +5.7 (FF)
+     - 0
+     - 0 router violations
+     - as s14
+     - every sign-off figure as s15's
+   * - t47
+     - ``wqf_top``
+     - 23d4468, flow of a6dd8aa on s16's views, from an empty build folder; ECO stage with the routed repair on
+     - routed as t42 (5 router markers, setup -51.12 before the ECO stage), GDS, whole recorded sign-off run (see the record)
+     - +29.8 after the swap (flow's reference); sign-off +29.8 at SS, +25.4 in func_off
+     -
+     - +5.9 after the swap (flow's reference); sign-off met everywhere, +5.2 at FF
+     - 0
+     - LVS passes; routing and DRC fail on 2 corner spacing markers by held-route wires
+     - as t25
+     - 45 delay cells, 8 at the retire inputs, 12 repeaters, 156 nets of the held route with no checker marker, 53 trims, 2 VSS straps, 137 cells swapped; 1 slew pin at SS (320.5 ps), VSS drop 1.59%
+   * - t47v
+     - ``wqf_top``
+     - as t47, ECO stage with the repair off
+     - GDS; sign-off run stopped before DRC, levels and goals once t47 came through (see the record)
+     - +33.7 (flow's reference)
+     -
+     - sign-off -0.9 (TT), -10.3 (FF), as t46v
+     - 0
+     - routing and LVS pass
+     - as t25
+     - 178 cells swapped, as t46v; 5 slew pins at SS, VSS drop 1.59%
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -674,4 +707,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps), :doc:`t47_top` (s16, t47, t47v from an empty build folder, the routed repair).

@@ -21,16 +21,16 @@ wqf_top,bench_poll_to_request_cycles,12
 wqf_top,bench_power_from_ns,97835.5
 wqf_top,bench_power_to_ns,98091.5
 wqf_top,bench_wqe_per_kcycle,1000
-wqf_top,cell_area_um2,8518.23
+wqf_top,cell_area_um2,8525.04
 wqf_top,core_area_um2,239916
 wqf_top,die_area_um2,242076
 wqf_top,excepted_endpoints,1696
 wqf_top,exceptions,13
-wqf_top,hold_slack_ns,-0.011456
+wqf_top,hold_slack_ns,0.005216
 wqf_top,max_delays_ns,11
 wqf_top,period_ns,1
-wqf_top,power_mw,207.894
-wqf_top,setup_slack_ns,0.025503
+wqf_top,power_mw,207.907
+wqf_top,setup_slack_ns,0.025422
 wqf_top,synth_cells,32976
 wqf_top,timed_endpoints,66706
-wqf_top,wire_length_um,1.358e+06
+wqf_top,wire_length_um,1.35808e+06

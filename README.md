@@ -9,9 +9,9 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t43: the L-shaped die with a corner-quarter notch and four slices">
+<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t47: the L-shaped die with a corner-quarter notch and four slices">
 
-The routed top level of run t43 on the corner-quarter outline: three slices
+The routed top level of run t47 on the corner-quarter outline: three slices
 in the left column, the fourth at the bottom right, the host-side hub under
 the notch, the WQE merge buffers beside each slice's WQE pins in the left
 band and slice 3's buffer at the left end of the bottom band.
@@ -19,29 +19,34 @@ band and slice 3's buffer at the left end of the bottom band.
 ## Targets and results
 
 The block is not signed off. The RTL changed after the freeze for the
-register port at a core reset (4aa355a, below), and both levels were built
-again from 23d4468 through the stages of `make signoff`, started one by one
-on 12 threads (`runs/s15_t42_top.rst`). `wqf_slice` reads SIGNOFF PASS (run
-s15, every figure as s14's). `wqf_top` on s15's views (run t42) routed to
-5 router violations at one spot, a short beside slice 1's pin that the
-router could not leave. The ECO stage mends it with a route patch of that
-one net (`flow/wqf_top/route_patch_t42.txt`), gives five clock buffers
-another flavour to bring two port registers' branches toward the mean
-arrival (`flow/wqf_top/clock_trim.txt`) and swaps Vt. The delivered layout
-is run t45 (`runs/t45_top.rst`), made by the ECO stage as it stood from
-fe9183b to b069c42 (`make top-eco` with the repair off); from 01e4d15 the
-stage also gives the retire stages of slices 0 and 1 a slower flavour
-(`flow/wqf_top/retire_trim.txt`) and adds two VSS straps on M7 over the
-hub's top right corner (`flow/wqf_top/eco_straps.tcl`) in every case, so it
-no longer makes t45. The whole `signoff run` of t45 reads DRC, LVS and
-routing passing, setup met at every corner and mode (+26.1 ps at SS), every
-port register within 44.6 ps of the mean (limit 50 ps), and leaves three
-items open: hold -11.5 ps at FF on 1 to 2 endpoints, 5 pins over the slew
-limit (worst 392.7 ps, an unrepeated 180 um wire to the core reset's
-registered copies) and the VSS drop at 1.81% (limit 1.8%). No layout after
-t45 has been signed off: run t46v, the stage of 01e4d15 with the repair
-off, read VSS 1.59% and the other figures of t45 in the checks that ended
-before its session did (`runs/t46_top.rst`). Each open item stands in
+register port at a core reset (4aa355a, below). Both levels were last built
+from an empty build folder at b6794ed (RTL 23d4468, the flow of a6dd8aa)
+through the stages of `make signoff`, started one by one on 12 threads
+(`runs/t47_top.rst`). `wqf_slice` reads SIGNOFF PASS (run s16, every figure
+as s15's and s14's). `wqf_top` on s16's views (run t47) routed to 5 router
+violations at one spot, a short beside slice 1's pin that the router could
+not leave, as t42 did. The ECO stage mends it with a route patch of that one
+net (`flow/wqf_top/route_patch_t42.txt`), gives five clock buffers another
+flavour to bring two port registers' branches toward the mean arrival
+(`flow/wqf_top/clock_trim.txt`) and the retire stages of slices 0 and 1 a
+slower one for hold across the slice boundary
+(`flow/wqf_top/retire_trim.txt`), adds two VSS straps on M7 over the hub's
+top right corner (`flow/wqf_top/eco_straps.tcl`), repairs hold and slew with
+new cells whose nets are routed with every other wire held, and swaps Vt.
+The newest layout is run t47 (`make top-eco TOP_THREADS=8` at a6dd8aa's flow
+with the repair on, the default from the commit of its record), and it is
+the one handed off. Its whole `signoff run` reads setup and hold met at
+every corner and mode (+25.4 ps at SS in `func_off`, +5.2 ps at FF), every
+port register within 50 ps of the mean, every rail within its share (VSS
+1.59%, t45 1.81%) and LVS passing, and leaves two items: one pin 0.5 ps
+over the slew limit at SS (t45: 5 pins, 392.7 ps), and 2 corner spacing
+markers between the held route's new wires and held ones, on which both
+the routing and the DRC checks fail (t45 passed both). The ECO stage's own
+route check read both markers and left them out as artefacts of the
+router's checker at its tiles' edges. The own flat timing check passes
+(hold +5.0 ps at FF across the slice boundary; t45: -16.2 ps). t47 thus
+meets every figure of t45 but routing, DRC and the setup margin (3.3 ps
+less at SS, still met), and is not signed off. Each open item stands in
 `signoff/pending`.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
@@ -61,12 +66,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 and s15 sign-off (the same figures) |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 and s15 sign-off (the same figures) |
 | slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 and s15 sign-off (the same figures) |
-| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +33.1 ps at SS (+26.1 ps in `func_off`) | t45 sign-off |
-| top hold WNS in `func` | 0 | met at SS; TT -0.9 ps, FF -11.5 ps (1 to 2 endpoints, 0.017 ns in all at worst), worst the scan input port `scan_in[34]` into `u_regs/u_request_sync/stage1`'s scan input, whose input delay follows a register clocked 54 ps earlier at FF; the ECO stage's hold pass slowed 32 cells | t45 sign-off |
+| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +29.8 ps at SS (+25.4 ps in `func_off`; t45: +33.1 and +26.1 ps) | t47 sign-off |
+| top hold WNS in `func` | 0 | met at every corner and mode: +10.6 ps at SS, +5.5 ps at TT, +5.2 ps at FF (`func_off` +16.8, +8.7, +6.0 ps), after the ECO stage's repair of 45 delay cells at a 6 ps margin (t45: -0.9 ps at TT, -11.5 ps at FF) | t47 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | the router ended on 5 violations at one spot (t42), mended by the ECO stage's route patch of one net; routing and LVS pass; DRC passes (3 of 3 items, on 492 of 2,460 windows) | t45 sign-off |
-| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.81% (12.7 mV at (377, 280) um, the hub's top right corner under the notch, 51 um from the nearest VSS feed point), over by 0.01 point; t40: 1.51%, 0.86%, 1.73%; maps below (t43, the same cells and wires) | t45 sign-off |
-| top slew and clock slew | within limits | 5 pins over 320 ps at SS and 3 at TT and FF, worst 392.7 ps at the D pins of two registered copies of the core reset at the die's left edge, 180 um of wire from their driver with no repeater (t40v: 3 pins, 332.6 ps in the WQE merge); clock slew 50.4 ps at TT (limit 60); port registers within 44.2 ps of the mean arrival at SS in `func` and 44.6 ps in `func_off` after the clock trims (t43: 57.0 and 54.1 ps) | t45 sign-off |
+| top DRC, LVS | clean | the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net; LVS passes; routing and DRC fail on 2 corner spacing markers (M2 at (344.36, 279.28) um, M3 at (199.47, 480.00) um) beside wires of the ECO stage's held route (t45 passed both; DRC on 492 of 2,460 windows) | t47 sign-off |
+| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.59% (11.1 mV at (377, 280) um, the hub's top right corner under the notch, at the top end of one of the ECO stage's two VSS straps; t45: 1.81%, t40: 1.73%); maps below | t47 sign-off |
+| top slew and clock slew | within limits | 1 pin over 320 ps at SS, none at TT and FF: `wire15177`'s input at 320.5 ps, about 190 um of wire from the repair's repeater (t45: 5 pins at SS and 3 at TT and FF, worst 392.7 ps; t40v: 3 pins, 332.6 ps); clock slew and port registers: all 32 clock items pass | t47 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -77,8 +82,8 @@ estimates.
 | SLVT share | at most 35% of cells | 17.0% of the routed slice's cells after its Vt swap, taps and fillers aside; 10.0% at the top | s5v; o1 |
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
-| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t45 (and t43) with s15: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t43 and t45 with s15 |
-| timing across the slice boundary, flat | met, views within a few ps | setup met (+9.2 ps at SS); hold -16.2 ps at FF (TNS -148.2 ps) from the retire stages of slices 0 and 1 into the slices' retire inputs, where the views read +1.4 to +7.0 ps; clock slew passes in the script and is reported failed by the runner, which shares the flat timing's exit code; the same on t45 | own flat checks on t43 and t45 with s15 |
+| four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t47 with s16: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t47 with s16 |
+| timing across the slice boundary, flat | met, views within a few ps | met in every mode at every corner: setup +9.2 ps at SS, hold +5.0 ps at FF, the retire input `in_ret_qp[6]` of slice 0, where the view reads +25.9 ps (t45: -16.2 ps, TNS -148.2 ps); clock slew passes | own flat check on t47 with s16 |
 
 <img src="runs/s15_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s15, worst 2.84 mV">
 <img src="runs/s15_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s15, worst 3.21 mV">
@@ -87,14 +92,14 @@ Static drop of the slice in sign-off run s15 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
 voltage files at the workload's power.
 
-<img src="runs/t43_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t43, worst 10.11 mV">
-<img src="runs/t43_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t43, worst 6.02 mV">
-<img src="runs/t43_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t43, worst 12.67 mV">
+<img src="runs/t47_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t47, worst 10.11 mV">
+<img src="runs/t47_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t47, worst 6.02 mV">
+<img src="runs/t47_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t47, worst 11.14 mV">
 
-Static drop of the top in sign-off run t43 (VDD, VDDS, VSS), drawn by the
+Static drop of the top in sign-off run t47 (VDD, VDDS, VSS), drawn by the
 same script from that run's voltage files, with the slices, the bumps and
-the worst point marked. The maps of runs t34, t38 and t40 and of the slice's
-s14 stay in `runs/` beside their records.
+the worst point marked. The maps of runs t34, t38, t40 and
+t43 and of the slice's s14 stay in `runs/` beside their records.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
@@ -168,7 +173,7 @@ patch (`flow/common/route_patch.tcl`). It then gives the cells of
 `flow/wqf_top/eco_straps.tcl` with the grid's own vias and checks them with
 the router's checker (`make eco-straps-case`, outside CI, shows that check
 failing on a strap across a routed wire). The repair (`TOP_HOLD_ECO_REPAIR=1`,
-off) adds delay cells where hold misses a 6 ps margin, delay cells in front
+the default; 0 leaves it out) adds delay cells where hold misses a 6 ps margin, delay cells in front
 of the slices' retire inputs up to 25 ps of hold, and a repeater on each net
 over its slew limit. The nets that it touches are routed with every other
 wire held (`TOP_HOLD_ECO_ROUTE=held`): `scripts/route_held.py` turns every
@@ -231,7 +236,7 @@ and reason. The main ones:
   one port register 57.0 ps from the mean and 5 slew pins, the worst two on
   an unrepeated 180 um wire to the core reset's registered copies. Run t40v
   on the RTL before 4aa355a read hold -14.9 ps at SS, 71.9 ps and 3 slew
-  pins (`runs/t41_top.rst`). The routed delay-cell repair is not applied (below). The global router blocks M7 over every slice,
+  pins (`runs/t41_top.rst`). The global router blocks M7 over every slice,
   since the slice's abstract obstructs M6 whole; a probe that cut that
   obstruction to strips at the pin edges opened M7 there (7.26 free tracks a
   gcell), not yet used in a run.
@@ -247,29 +252,33 @@ and reason. The main ones:
   estimates). Branches without a delay buffer above them stay late: the WQE
   merge's skid registers behind their entry gates at about 640 ps, and the
   request arbiter's port register above.
-* The routed repair is not applied. With the router's pass over the whole
-  routed top it did not converge (t34, t40h). With every other wire held and
-  the checker in a session of its own (run t46, `runs/t46_top.rst`), its
-  157 nets (45 delay cells for hold, 8 in front of the retire inputs, 12
-  repeaters) came back with no marker after three checks, and the VSS straps,
-  which then followed the Vt swap, shorted to an M7 wire that the held route
-  had moved under one of them. The straps now come ahead of the repair; the
-  stage has not yet run in that order with the repair on. The ECO stage ends
-  with the Vt swap: cells within 30 ps of a setup miss go to SLVT, the
-  drivers of pins over the slew limit too, and cells on paths that miss hold
-  go to a slower flavour where setup leaves room.
+* The routed repair's repeaters are placed by the legalizer, which can move
+  one far from the point that it was aimed at. On t47 the repeater on the
+  210 um run from `wire10336` to `wire15177` at the die's bottom edge was
+  aimed at (289.5, 22.7) um, over slice 3, and stands at (205.5, 22.7) um
+  beside its driver, so `wire15177`'s input reads 320.5 ps at SS, 0.5 ps
+  over the limit (t45: 354.8 ps). The repair's router pass over the whole
+  routed top did not converge (t34, t40h); the held route does, with the
+  checker in a session of its own (t47: 51, then 11, then no marker on 156
+  nets). That count leaves out markers within 36 nm of the checker's tile
+  edges, most of which are the checker's artefacts; on t47 it also left out
+  two real corner spacing markers, 21 and 33 nm from an edge, which
+  sign-off's routing check reports. A check that tells the two apart (the
+  checker again over shifted tiles) is not written. The ECO stage ends with the Vt swap: cells within 30 ps of a setup
+  miss go to SLVT, the drivers of pins over the slew limit too, and cells on
+  paths that miss hold go to a slower flavour where setup leaves room.
 * The routed tree does not keep the placement estimate's balance: on t40 the
   register groups spread from -36 to +78 ps about their mean at SS, the
   request arbiter's and region 7's branches of delay buffers the latest. A
   tree built on the routed layer mix (run t41) spread them wider (-48 to
   +85 ps), since the estimate misses single long nets both ways; it was
   taken back. A trim on the global route's parasitics is not written.
-* On t43 with s15 every own check passes but flat timing, which reads hold
-  at the slices' retire inputs up to 21 ps below the views (-16.2 ps at
-  FF). The own check runner reports the clock slew check failed with it,
-  since both come from one script and share its exit code; the script's own
-  clock slew line passes. `make handoff` on t43 and s15 built every view and
-  passed every read-back (`runs/t43_top.rst`).
+* On t47 with s16 every own check passes (`make own-checks`, 2 threads,
+  beside the sign-off run): check_routed, flat timing and its clock slew,
+  reset, power-down and scan shift; the goals step ran before the sign-off
+  report existed and failed on the missing file, and `scripts/goals.py` run
+  on the report afterwards met all 3 goals. `make handoff` on t47 and s16
+  built every view and passed every read-back (`runs/t47_top.rst`).
 * `make sim` exceeds its 40 s budget since the register accesses grew
   (43.7 s with a layout run beside it), and `signoff run`'s bench check
   still passes.
