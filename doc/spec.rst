@@ -1467,6 +1467,19 @@ and M8 the pitch is also 78 nm (7 × 26 cuts), and between M8 and M9 the 40 nm
 cuts stand at a 114 nm pitch (17 × 18 cuts), because the default arrays break
 the deck's spacing there.
 
+Where a block's edge lies a few tens of nm from the core's edge, pdngen keeps
+the piece of each cut strap between the two. Above slice 0 (its top edge at
+594.720 µm, the core's at 594.810 µm) the top grid's ``VSS`` straps on M7 left
+seven pieces 27 nm high, each with an M7–M8 via on it, which break two of
+M7's rules: it may not bend, and a shape must be 44 nm long along the layer.
+Such a piece joins nothing but the M8 strap above it. The grid step therefore
+takes out every strap piece that is shorter along its layer than across it,
+or narrower than the layer's minimum width, with the vias on it
+(``flow/wqf_top/grid_slivers.tcl``; the cell rails and pdngen's via fill are
+left alone). ``scripts/metal_shapes.py`` measures the bends, the shapes too
+short along their layer and the gaps at short edges on M4 to M9 over the
+whole die, which sign-off's deck reads only in a sample of windows.
+
 Static drop scales with current, and a slice cell sees the drop of the top
 grid down to the slice M6 and the drop of the slice grid below it. The limit
 of 3% at 1.25 times peak power is therefore split into 0.6% in the slice and

@@ -10,7 +10,7 @@ OWN_SIGNOFF_ENV = SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) OWN_WO
   TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) MAKE="$(MAKE)" \
   $(if $(OWN_SLICE_DB),OWN_SLICE_DB=$(OWN_SLICE_DB)) $(if $(OWN_TOP_DB),OWN_TOP_DB=$(OWN_TOP_DB))
 
-.PHONY: signoff own-checks own-cases
+.PHONY: signoff own-checks own-cases metal-cases
 
 # The top's levels check reads the slice's run under build/signoff, so SIGNOFF_OUT
 # stays there for a run that is meant to sign off.
@@ -22,7 +22,18 @@ own-checks:
 
 # every bad case must fail its own check
 OWN_CASE = $(PYTHON_EXE) -B sim/case.py
-own-cases:
+
+# the metal shape check passes a clean layout and fails one with each kind of
+# fault that it measures (tests/cases/metal_shapes_case.py lists them)
+metal-cases:
+	mkdir -p $(OWN_CASES)
+	$(PYTHON_EXE) tests/cases/metal_shapes_case.py good $(OWN_CASES)/metal_good.gds
+	$(OWN_CASE) --expect pass -- scripts/metal_shapes.py --gds $(OWN_CASES)/metal_good.gds
+	$(PYTHON_EXE) tests/cases/metal_shapes_case.py bad $(OWN_CASES)/metal_bad.gds
+	$(OWN_CASE) --expect fail --match 'FAIL metal_shapes: 14 faults on M4 to M9 of metal_case \(bend 8, narrow 3, gap 3\)' -- \
+	  scripts/metal_shapes.py --gds $(OWN_CASES)/metal_bad.gds
+
+own-cases: metal-cases
 	mkdir -p $(OWN_CASES)
 	$(OWN_CASE) --expect fail --match "clock_slew: .*over the SDC's 20.0 ps.*over 60 ps" -- scripts/flat_timing.py \
 	  --top flat_case_top --slices 1 --top-netlist tests/cases/flat_case_top.v --top-spef tests/cases/flat_case_top.spef \

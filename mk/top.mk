@@ -28,7 +28,7 @@ TOP_STAGES = $(PYTHON_EXE) flow/common/stage.py \
   --set SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   $(if $(WQF_NO_SLICE_GDS),--set WQF_NO_SLICE_GDS=$(WQF_NO_SLICE_GDS)) \
   --track floorplan=flow/common/scan_swap.tcl --track floorplan=flow/wqf_top/floorplan.py \
-  --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/join_vdds.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl --track floorplan=flow/wqf_top/pin_clearance.tcl \
+  --track floorplan=flow/wqf_top/grid_slivers.tcl --track floorplan=flow/wqf_top/join_vss.tcl --track floorplan=flow/wqf_top/join_vdds.tcl --track floorplan=flow/wqf_top/vdds_pins.tcl --track floorplan=flow/wqf_top/pin_clearance.tcl \
   --track place=flow/common/scan_stitch.tcl --track place=flow/common/release_bands.tcl --track place=flow/wqf_top/place_clamps.tcl \
   --track place=flow/wqf_top/place_merge_buffer.tcl \
   --track cts=flow/common/macro_clocks.tcl --track cts=flow/common/clock_far_sinks.tcl --track cts=flow/common/post_cts.tcl --track cts=flow/wqf_top/balance_tree.tcl --track cts=flow/wqf_top/clock_regions.tcl --track cts=flow/common/scan_reorder.tcl \

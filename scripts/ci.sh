@@ -101,10 +101,16 @@ if [ -f signoff/wqf_top.toml ]; then
   step "floorplan check fails on the top's outline of run t23 (notch 17%)" \
     fails_as "FAIL notch area setting: 17.1% of the box" \
     top_floorplan_check --settings tests/cases/check_floorplan_notch17.mk
+  step "top floorplan's metal shapes (bends, short shapes, gaps at short edges)" \
+    "${PYTHON_EXE:-python3}" scripts/metal_shapes.py --odb $work/wqf_top/results/asap7/wqf_top/base/2_floorplan.odb
 else
   echo "SKIP top floorplan: signoff/wqf_top.toml is not written yet"
   skipped=$((skipped + 1))
 fi
+
+# the metal shape check on its clean and bad layouts
+step "metal shape check passes its clean case and fails its bad one" \
+  make --no-print-directory metal-cases OWN_CASES=$work/own_cases
 
 # hand-off and IR map checks on their bad inputs
 step "hand-off checks fail on their bad inputs" \

@@ -69,7 +69,7 @@ estimates.
 | top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +29.8 ps at SS (+25.4 ps in `func_off`; t45: +33.1 and +26.1 ps) | t47 sign-off |
 | top hold WNS in `func` | 0 | met at every corner and mode: +10.6 ps at SS, +5.5 ps at TT, +5.2 ps at FF (`func_off` +16.8, +8.7, +6.0 ps), after the ECO stage's repair of 45 delay cells at a 6 ps margin (t45: -0.9 ps at TT, -11.5 ps at FF) | t47 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net; LVS passes; routing and DRC fail on 2 corner spacing markers (M2 at (344.36, 279.28) um, M3 at (199.47, 480.00) um) beside wires of the ECO stage's held route (t45 passed both; DRC on 492 of 2,460 windows) | t47 sign-off |
+| top DRC, LVS | clean | the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net; LVS passes; routing and DRC fail on 2 corner spacing markers (M2 at (344.36, 279.28) um, M3 at (199.47, 480.00) um) beside wires of the ECO stage's held route (t45 passed both; DRC on 492 of 2,460 windows); its GDS also holds seven pieces of the top grid's `VSS` straps on M7, 27 nm high, above slice 0 (M7 bends and is under 44 nm along the layer), outside the windows that the default draw reads; the grid step now takes them out (`scripts/metal_shapes.py` on the floorplan: 35 faults with 8c0cda0's flow, none with the new one, t48), and no routed layout has it yet | t47 sign-off; t48 floorplan |
 | top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.59% (11.1 mV at (377, 280) um, the hub's top right corner under the notch, at the top end of one of the ECO stage's two VSS straps; t45: 1.81%, t40: 1.73%); maps below | t47 sign-off |
 | top slew and clock slew | within limits | 1 pin over 320 ps at SS, none at TT and FF: `wire15177`'s input at 320.5 ps, about 190 um of wire from the repair's repeater (t45: 5 pins at SS and 3 at TT and FF, worst 392.7 ps; t40v: 3 pins, 332.6 ps); clock slew and port registers: all 32 clock items pass | t47 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
@@ -127,7 +127,11 @@ placement with its gate on unconstrained endpoints, unmatched constraints,
 movable macros and open supplies, the floorplan and scan check,
 `signoff run --early` on the placed slice and on the synthesized top, the
 top's flow to its floorplan with the outline check (which is seen to fail on
-run t23's 17% notch), and the hand-off and IR map checks on their bad inputs.
+run t23's 17% notch) and `scripts/metal_shapes.py` on that floorplan (bends,
+shapes too short along their layer and gaps at short edges on M4 to M9 over
+the whole die; seen to fail on `tests/cases/metal_shapes_case.py`'s bad
+layout, `make metal-cases`), and the hand-off and IR map checks on their bad
+inputs.
 It also runs `make reg-reset`, a gate-level simulation of the register port
 with a core reset at the acknowledge edge, in which each register that
 `core_ready` reaches takes its fall before or after the edge (seen to fail on
@@ -273,6 +277,17 @@ and reason. The main ones:
   tree built on the routed layer mix (run t41) spread them wider (-48 to
   +85 ps), since the estimate misses single long nets both ways; it was
   taken back. A trim on the global route's parasitics is not written.
+* t47's GDS holds seven pieces of the top grid's `VSS` straps on M7 above
+  slice 0, each 544 x 27 nm with an M7-M8 via (M7.AUX.3 and M7.W.5, at
+  y = 594.79 um from x = 47.1 to 177.2 um), which pdngen kept in the 90 nm
+  between the slice's top edge and the core's; sign-off's deck reads a
+  sample of the die's windows, and its default draw misses them. The grid
+  step now takes out such pieces with their vias
+  (`flow/wqf_top/grid_slivers.tcl`, also run by the ECO stage on a routed
+  database that has them), and the own checks measure M4 to M9 of the
+  top's GDS over the whole die (`scripts/metal_shapes.py`). No routed layout
+  has been built with the new grid step yet (run t48 was stopped in its
+  slice and top flow by the session's end; `runs/t48_top.rst`).
 * On t47 with s16 every own check passes (`make own-checks`, 2 threads,
   beside the sign-off run): check_routed, flat timing and its clock slew,
   reset, power-down and scan shift; the goals step ran before the sign-off
