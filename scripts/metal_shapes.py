@@ -19,9 +19,10 @@ whole die, with the numbers of the kit's rules named below:
           80 nm (M8.S.2, M8.S.3, M9.S.2, M9.S.3). A gap inside one shape (a
           notch) counts as well.
 
-With --odb in place of --gds it reads an OpenROAD database instead (supply and
-signal wires, their vias and the pins, through metal_shapes_odb.py under
-'openroad -python'), so that a floorplan can be measured before it has a GDS.
+With --odb in place of --gds it reads an OpenROAD database before detailed
+routing instead (supply wires, their vias and the pins, through
+metal_shapes_odb.py under 'openroad -python'), so that a floorplan can be
+measured before it has a GDS; a database with signal wires fails there.
 The GDS layer of each metal is read from the flow's deck and the direction of
 each from the platform's technology LEF, at run time. Prints one line for
 each fault (up to --show of each kind and layer), then

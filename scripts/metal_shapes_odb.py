@@ -1,10 +1,11 @@
 """Writes the M4 to M9 shapes of an OpenROAD database for scripts/metal_shapes.py.
 
-Run by metal_shapes.py --odb under 'openroad -python'. Writes one line for each
-shape, 'LAYER x0 y0 x1 y1' in database units, after a first line
-'dbu_per_micron N': supply wires and their vias, signal wires and their vias,
-and the top's pins. Instances' own shapes are not read (a block's metal is in
-its own layout).
+Run by metal_shapes.py --odb under 'openroad -python', on a database before
+detailed routing (a floorplan). Writes one line for each shape, 'LAYER x0 y0
+x1 y1' in database units, after a first line 'dbu_per_micron N': supply wires
+and their vias, and the top's pins. Instances' own shapes are not read (a
+block's metal is in its own layout). A database with signal wires fails, since
+they are not read: its GDS is measured instead.
 """
 
 import argparse
@@ -33,6 +34,9 @@ def write(layer, x0, y0, x1, y1):
         out.write(f"{layer.getName()} {x0} {y0} {x1} {y1}\n")
 
 
+routed = 0
+
+
 def write_via(via, x, y):
     for box in via.getBoxes():
         write(box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
@@ -46,21 +50,15 @@ for net in block.getNets():
                 write_via(box.getBlockVia() or box.getTechVia(), x, y)
             else:
                 write(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    wire = net.getWire()
-    if wire is None:
-        continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if shape.isVia():
-            for box in shape.getViaBoxes():
-                write(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        else:
-            write(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+    if net.getWire() is not None:
+        routed += 1
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
             write(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
 out.close()
+if routed:
+    print(f"metal_shapes_odb.py: {args.odb} has {routed} nets with signal wires, which this reader leaves out: "
+          "measure the GDS instead")
+    sys.exit(1)
 print(f"metal_shapes_odb.py: wrote the shapes of {args.odb}")
