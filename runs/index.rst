@@ -684,6 +684,28 @@ named in the records, reduced for the repository with
      - routing and LVS pass
      - as t25
      - 178 cells swapped, as t46v; 5 slew pins at SS, VSS drop 1.59%
+   * - s17
+     - ``wqf_slice``
+     - 1d2514f (unchanged at 23d4468), flow of a6dd8aa (unchanged at 7781048), from an empty build folder on a slower machine
+     - routed (12 threads, 6,621 s), GDS, Vt swap of 82 cells; whole sign-off run passing every check that it reached by the landing
+     - +11.40 after the swap (flow's reference), as s16
+     - 0
+     - +5.72 after the swap (flow's reference), as s16
+     - 0
+     - 0 router violations; metal shape check passes its GDS
+     - as s14
+     - 
+   * - t48
+     - ``wqf_top``
+     - 23d4468, flow of 7781048 (the grid step takes out the strap pieces above slice 0) on s17's views
+     - global route; detailed route running at the landing
+     - +0.38 at global route, as t42
+     -
+     - 25 hold buffers at global route, as t42
+     - 0
+     - floorplan: metal shape check passes (35 faults on 8c0cda0's floorplan)
+     - as t25
+     - 7 M7 pieces and 7 vias taken out by the grid step
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -707,4 +729,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps), :doc:`t47_top` (s16, t47, t47v from an empty build folder, the routed repair).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps), :doc:`t47_top` (s16, t47, t47v from an empty build folder, the routed repair), :doc:`t48_top` (s17, t48, the grid's strap pieces above slice 0 and the metal shape check).

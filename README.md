@@ -285,9 +285,10 @@ and reason. The main ones:
   step now takes out such pieces with their vias
   (`flow/wqf_top/grid_slivers.tcl`, also run by the ECO stage on a routed
   database that has them), and the own checks measure M4 to M9 of the
-  top's GDS over the whole die (`scripts/metal_shapes.py`). No routed layout
-  has been built with the new grid step yet (run t48 was stopped in its
-  slice and top flow by the session's end; `runs/t48_top.rst`).
+  top's GDS over the whole die (`scripts/metal_shapes.py`). No routed top
+  has been built with the new grid step yet: run t48 (on s17, whose routed
+  GDS the check passes) was in detailed route at this landing, with global
+  route as t42's (`runs/t48_top.rst`).
 * On t47 with s16 every own check passes (`make own-checks`, 2 threads,
   beside the sign-off run): check_routed, flat timing and its clock slew,
   reset, power-down and scan shift; the goals step ran before the sign-off
