@@ -687,7 +687,7 @@ named in the records, reduced for the repository with
    * - s17
      - ``wqf_slice``
      - 1d2514f (unchanged at 23d4468), flow of a6dd8aa (unchanged at 7781048), from an empty build folder on a slower machine
-     - routed (12 threads, 6,621 s), GDS, Vt swap of 82 cells; whole sign-off run passing every check that it reached by the landing
+     - routed (12 threads, 6,621 s), GDS, Vt swap of 82 cells, whole sign-off run (not recorded): SIGNOFF PASS, 29 passed
      - +11.40 after the swap (flow's reference), as s16
      - 0
      - +5.72 after the swap (flow's reference), as s16

@@ -102,24 +102,24 @@ of t42 and t47. Detailed route was running when the session's landing was
 made, and no later stage had run.
 
 The floorplan's GDS (above) also went to ``signoff run --only drc --seed
-15`` (6 jobs, beside the top's flow); it had read 80 of its 492 windows by
-the landing, none with an M7 or V7 marker but the stock V6.M7.AUX.2 and
-V7.M8.AUX.2. Whether a read window covers (47.1, 594.8) um was not
-established. The same run on the floorplan of 8c0cda0's flow read 126
-windows, none with an M7.AUX.3 or M7.W.5 marker, and was stopped to free
-cores.
+15`` (6 jobs, beside the top's flow, 5,045 s): the deck ran on 492 of the
+die's 2,460 windows and judged no marker (229,426 lay in the 18 rules that
+stock blocks break), and no M7 or V7 rule came up but the stock V6.M7.AUX.2
+and V7.M8.AUX.2. Its one failed item is ``gds/cells``, since the floorplan
+holds the top's cells unplaced (pending row ``wqf_top:drc``): the run reads
+``SIGNOFF PARTIAL``, open on drc. Whether one of its windows covers (47.1,
+594.8) um was not established here: the same run on the floorplan of
+8c0cda0's flow read 126 windows, none with an M7.AUX.3 or M7.W.5 marker,
+and was stopped to free cores.
 
-Slice s17's whole sign-off run (2 jobs, not recorded) had passed every
-check that it had reached by the landing (lock, size, structure, design,
-LVS, equivalence, crossings, grid, routing, placement, parasitics,
-electrical, slack, corners, macros, power, bench, IR and coverage).
+Slice s17's whole sign-off run (2 jobs, not recorded) reads ``SIGNOFF PASS
+wqf_slice: 29 passed``.
 
 Not run
 -------
 
 * No routed top has been built with the fix: t48 was in detailed route at
   the landing (above), and its ECO stage and sign-off are still to run.
-* A whole ``signoff run --only drc`` on a GDS with the fix: the one on the
-  floorplan's GDS had not ended by the landing.
+* ``signoff run --only drc`` on a routed GDS with the fix.
 * The metal shape check on a routed top's GDS, where the signal wires of M4
   to M7 and the slices' own metal come in.
