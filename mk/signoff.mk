@@ -10,7 +10,7 @@ OWN_SIGNOFF_ENV = SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) OWN_WO
   TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) MAKE="$(MAKE)" \
   $(if $(OWN_SLICE_DB),OWN_SLICE_DB=$(OWN_SLICE_DB)) $(if $(OWN_TOP_DB),OWN_TOP_DB=$(OWN_TOP_DB))
 
-.PHONY: signoff own-checks own-cases metal-cases
+.PHONY: signoff own-checks own-cases metal-cases route-check-case
 
 # The top's levels check reads the slice's run under build/signoff, so SIGNOFF_OUT
 # stays there for a run that is meant to sign off.
@@ -30,10 +30,19 @@ metal-cases:
 	$(PYTHON_EXE) tests/cases/metal_shapes_case.py good $(OWN_CASES)/metal_good.gds
 	$(OWN_CASE) --expect pass -- scripts/metal_shapes.py --gds $(OWN_CASES)/metal_good.gds
 	$(PYTHON_EXE) tests/cases/metal_shapes_case.py bad $(OWN_CASES)/metal_bad.gds
-	$(OWN_CASE) --expect fail --match 'FAIL metal_shapes: 14 faults on M4 to M9 of metal_case \(bend 8, narrow 3, gap 3\)' -- \
+	$(OWN_CASE) --expect fail --match 'FAIL metal_shapes: 19 faults on M1 to M9 of metal_case \(bend 8, narrow 3, gap 8\)' -- \
 	  scripts/metal_shapes.py --gds $(OWN_CASES)/metal_bad.gds
 
-own-cases: metal-cases
+# the ECO stage's route check reports a real corner spacing marker that lies
+# within the reach of an edge of the router checker's tiles
+route-check-case:
+	mkdir -p $(OWN_CASES)/route_check
+	WQF_CASE_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef WQF_CASE_WORK=$(OWN_CASES)/route_check \
+	  openroad -no_splash -exit -threads 1 tests/cases/route_check_case.tcl > $(OWN_CASES)/route_check/case.log 2>&1 \
+	  || { tail -5 $(OWN_CASES)/route_check/case.log; exit 1; }
+	grep '^route_check_case: PASS' $(OWN_CASES)/route_check/case.log
+
+own-cases: metal-cases route-check-case
 	mkdir -p $(OWN_CASES)
 	$(OWN_CASE) --expect fail --match "clock_slew: .*over the SDC's 20.0 ps.*over 60 ps" -- scripts/flat_timing.py \
 	  --top flat_case_top --slices 1 --top-netlist tests/cases/flat_case_top.v --top-spef tests/cases/flat_case_top.spef \

@@ -101,7 +101,7 @@ if [ -f signoff/wqf_top.toml ]; then
   step "floorplan check fails on the top's outline of run t23 (notch 17%)" \
     fails_as "FAIL notch area setting: 17.1% of the box" \
     top_floorplan_check --settings tests/cases/check_floorplan_notch17.mk
-  step "top floorplan's metal shapes (bends, short shapes, gaps at short edges)" \
+  step "top floorplan's metal shapes, M1 to M9 (bends, short shapes, gaps at short edges)" \
     "${PYTHON_EXE:-python3}" scripts/metal_shapes.py --odb $work/wqf_top/results/asap7/wqf_top/base/2_floorplan.odb
 else
   echo "SKIP top floorplan: signoff/wqf_top.toml is not written yet"
@@ -111,6 +111,10 @@ fi
 # the metal shape check on its clean and bad layouts
 step "metal shape check passes its clean case and fails its bad one" \
   make --no-print-directory metal-cases OWN_CASES=$work/own_cases
+
+# the ECO stage's route check on a real marker at the edge of the checker's tiles
+step "ECO route check reports a corner spacing marker at a tile's edge" \
+  make --no-print-directory route-check-case OWN_CASES=$work/own_cases
 
 # hand-off and IR map checks on their bad inputs
 step "hand-off checks fail on their bad inputs" \

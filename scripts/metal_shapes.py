@@ -1,23 +1,36 @@
 #!/usr/bin/env python3
-"""Measures the upper metal of a layout over its whole die.
+"""Measures the metal of a layout over its whole die.
 
 Sign-off's drc check runs the flow's deck on a sample of a large die's windows,
 and that deck measures spacing only between edges that project onto each
-other. This check reads every shape of M4 to M9 in the GDS (the top cell and
-every cell below it), merges each layer, and measures three things on the
-whole die, with the numbers of the kit's rules named below:
+other, and on M1 to M3 gives no marker for line ends that face each other.
+This check reads every shape of M1 to M9 in the GDS, merges each layer, and
+measures on the whole die, with the numbers of the kit's rules named below:
 
   bend    M4 to M7 may not bend (M4.AUX.3 to M7.AUX.3): each concave corner
           of a merged shape is one fault.
   narrow  M4 to M7 shapes at least 44 nm along their layer's direction
           (M4.W.5 to M7.W.5); M8 and M9 at least 40 nm wide (M8.W.1, M9.W.1).
-  gap     gaps at short edges, measured in any direction (Euclidean):
-          on M4 to M7, two line ends (edges across the layer's direction)
-          that face each other closer than 40 nm (M4.S.2 to M7.S.4 give 40 nm
-          between tips); on M8 and M9, an edge shorter than 80 nm that faces
-          another edge closer than 43 nm, or 46 nm when both are shorter than
-          80 nm (M8.S.2, M8.S.3, M9.S.2, M9.S.3). A gap inside one shape (a
-          notch) counts as well.
+  gap     gaps at short edges. On M4 to M7, two line ends (edges across the
+          layer's direction) that face each other closer than 40 nm,
+          measured in any direction (M4.S.2 to M7.S.4 give 40 nm between
+          tips). On M8 and M9, an edge shorter than 80 nm that faces another
+          edge closer than 43 nm, or 46 nm when both are shorter than 80 nm,
+          in any direction (M8.S.2, M8.S.3, M9.S.2, M9.S.3); a gap inside one
+          shape (a notch) counts as well. On M1 to M3, two line ends (edges
+          of 36 nm or shorter) of two shapes that face each other, measured
+          square to the edges where they overlap, closer than 27 nm when
+          both are 24 to 36 nm (M1.S.3 to M3.S.3) or 31 nm when one or both
+          are under 24 nm (M1.S.4, M1.S.5 to M3.S.5).
+
+Not measured on M1 to M3: a line end against a longer edge (tip to side,
+S.2, 25 nm), line ends on adjacent tracks (corner to corner, S.6, which the
+deck measures), and gaps inside one merged shape (the rules speak of two
+shapes). Every layer is read from every cell of the GDS and merged. On M1 to
+M3 a gap is left out where both of its edges, where they face each other,
+are edges of the kit's standard cells (every cell that the platform's cell
+LEFs name) alone: that is the cells' own layout. A gap with an edge of a wire,
+via, pin or supply rail of the top or of a block below it counts.
 
 With --odb in place of --gds it reads an OpenROAD database before detailed
 routing instead (supply wires, their vias and the pins, through
@@ -31,6 +44,7 @@ read is a failure.
 """
 
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -46,8 +60,10 @@ except ImportError:
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 DECK = os.path.join(PLATFORM, "drc", "asap7.lydrc")
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
+CELL_LEFS = os.path.join(PLATFORM, "lef", "asap7sc7p5t_*.lef")
 
-LAYERS = ["M4", "M5", "M6", "M7", "M8", "M9"]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+LOW_LAYERS = ["M1", "M2", "M3"]
 TRACK_LAYERS = ["M4", "M5", "M6", "M7"]
 # nm
 TRACK_MIN_LENGTH = 44
@@ -56,6 +72,11 @@ TIP_GAP = 40
 SHORT_EDGE = 80
 SHORT_LONG_GAP = 43
 SHORT_SHORT_GAP = 46
+# M1 to M3: edge lengths and the gaps that they ask (nm)
+LOW_TIP_EDGE = 24
+LOW_SHORT_EDGE = 36
+LOW_TIP_GAP = 31
+LOW_SHORT_GAP = 27
 
 
 def fail(message):
@@ -68,7 +89,7 @@ def read_gds_layers(deck):
         fail(f"no deck at {deck}")
     found = {}
     for line in open(deck):
-        match = re.match(r"\s*m([4-9])\s*=\s*input\((\d+),\s*(\d+)\)", line)
+        match = re.match(r"\s*m([1-9])\s*=\s*input\((\d+),\s*(\d+)\)", line)
         if match:
             found[f"M{match.group(1)}"] = (int(match.group(2)), int(match.group(3)))
     missing = [name for name in LAYERS if name not in found]
@@ -94,6 +115,31 @@ def read_directions(lef):
     if missing:
         fail(f"{lef} gives no direction for {', '.join(missing)}")
     return directions
+
+
+def read_kit_cells(pattern):
+    paths = sorted(glob.glob(pattern))
+    if not paths:
+        fail(f"no cell LEF matches {pattern}")
+    names = set()
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                names.add(match.group(1))
+    if not names:
+        fail(f"the cell LEFs {pattern} name no cell")
+    return names
+
+
+def low_gap_bound(first, second, nm):
+    """The gap (nm) that two facing edges on M1 to M3 ask, or None."""
+    short, long = sorted((first.length(), second.length()))
+    if long > LOW_SHORT_EDGE * nm:
+        return None
+    if short >= LOW_TIP_EDGE * nm:
+        return LOW_SHORT_GAP
+    return LOW_TIP_GAP
 
 
 def concave_corners(polygon):
@@ -157,11 +203,13 @@ def main():
     parser.add_argument("--top", help="top cell (default: the GDS's only top cell)")
     parser.add_argument("--deck", default=DECK)
     parser.add_argument("--tech-lef", default=TECH_LEF)
+    parser.add_argument("--cell-lefs", default=CELL_LEFS, help="glob of the kit's cell LEFs (cells left out on M1 to M3)")
     parser.add_argument("--show", type=int, default=10, help="faults printed of each kind and layer")
     args = parser.parse_args()
 
     gds_layers = read_gds_layers(args.deck)
     directions = read_directions(args.tech_lef)
+    kit_cells = read_kit_cells(args.cell_lefs)
     if args.odb:
         layout = read_odb(args.odb, gds_layers)
         args.gds = args.odb
@@ -187,21 +235,51 @@ def main():
     if abs(nm * dbu - 0.001) > 1e-12:
         fail(f"database unit {dbu} um is not a whole fraction of 1 nm")
 
+    kit_indexes = [cell.cell_index() for cell in layout.each_cell() if cell.name in kit_cells]
     counts = {}
     shapes = 0
     for name in LAYERS:
         number, datatype = gds_layers[name]
         index = layout.find_layer(number, datatype)
         region = kdb.Region()
+        kit = kdb.Region()
         if index is not None:
             region = kdb.Region(top.begin_shapes_rec(index))
+            if name in LOW_LAYERS and kit_indexes:
+                shapes_in = top.begin_shapes_rec(index)
+                shapes_in.unselect_all_cells()
+                shapes_in.select_cells(kit_indexes)
+                kit = kdb.Region(shapes_in)
         region.merged_semantics = True
         merged = region.merged()
         shapes += merged.count()
         direction = directions[name]
         faults = {"bend": [], "narrow": [], "gap": []}
 
-        if name in TRACK_LAYERS:
+        if name in LOW_LAYERS:
+            limit = LOW_TIP_GAP * nm
+            found = kdb.EdgePairs()
+            for check in (merged.isolated_check,):
+                for pair in check(limit, True, kdb.Metrics.Projection).each():
+                    bound = low_gap_bound(pair.first, pair.second, nm)
+                    if bound is not None and pair.distance() < bound * nm:
+                        found.insert(pair)
+            # a gap whose two edges, where they face each other, are edges
+            # of the cells' own metal is the cells' layout
+            near = kdb.Edges()
+            if not found.is_empty() and not kit.is_empty():
+                near = kit.merged().edges().interacting(found.polygons(1))
+            for pair in found.each():
+                bound = low_gap_bound(pair.first, pair.second, nm) * nm
+                parts = [pair.first.clipped(pair.second.bbox().enlarged(bound, bound)),
+                         pair.second.clipped(pair.first.bbox().enlarged(bound, bound))]
+                if all(part is not None and (kdb.Edges([part]) - near).is_empty() for part in parts):
+                    continue
+                faults["gap"].append(
+                    f"{name} {pair.distance() * dbu * 1000:.0f} nm at a short edge "
+                    f"(bound {low_gap_bound(pair.first, pair.second, nm)} nm) at "
+                    f"{where(dbu, min(pair.first, pair.second, key=lambda e: e.length()).bbox().center())} um")
+        elif name in TRACK_LAYERS:
             for polygon in merged.each():
                 if polygon.is_box():
                     continue
@@ -247,13 +325,16 @@ def main():
 
     if shapes == 0:
         fail(f"{args.gds} has no shape on {', '.join(LAYERS)}")
+    for name in LAYERS:
+        if not any(counts.get((name, kind)) is not None for kind in ("bend", "narrow", "gap")):
+            fail(f"{name} was not measured")
     total = sum(counts.values())
     summary = ", ".join(f"{kind} {sum(n for (layer, k), n in counts.items() if k == kind)}"
                         for kind in ("bend", "narrow", "gap"))
     if total:
-        print(f"FAIL metal_shapes: {total} faults on M4 to M9 of {top.name} ({summary}), {shapes} merged shapes")
+        print(f"FAIL metal_shapes: {total} faults on M1 to M9 of {top.name} ({summary}), {shapes} merged shapes")
         sys.exit(1)
-    print(f"PASS metal_shapes: no bend, narrow shape or gap at a short edge on M4 to M9 of {top.name}, "
+    print(f"PASS metal_shapes: no bend, narrow shape or gap at a short edge on M1 to M9 of {top.name}, "
           f"{shapes} merged shapes")
 
 

@@ -1,4 +1,4 @@
-"""Writes the M4 to M9 shapes of an OpenROAD database for scripts/metal_shapes.py.
+"""Writes the M1 to M9 shapes of an OpenROAD database for scripts/metal_shapes.py.
 
 Run by metal_shapes.py --odb under 'openroad -python', on a database before
 detailed routing (a floorplan). Writes one line for each shape, 'LAYER x0 y0
@@ -13,7 +13,7 @@ import sys
 
 import odb
 
-LAYERS = {"M4", "M5", "M6", "M7", "M8", "M9"}
+LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)

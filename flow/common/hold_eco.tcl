@@ -291,8 +291,8 @@ proc held_route {label rounds} {
 }
 
 # Markers of the router's checker on patched nets, from a report of
-# route_patch_check and off its tiles' edges: the nets to route again (the
-# patched ones and their held neighbours in a marker), and, where the
+# route_patch_check (the markers that its two checks keep): the nets to route
+# again (the patched ones and their held neighbours in a marker), and, where the
 # neighbour keeps its wire, the marker's box on its layer grown by the reach
 # (DEF units) as a blockage "layer x0 y0 x1 y1". On run t46 the same 17 corner
 # spacing markers came back after three rounds with blockages alone.

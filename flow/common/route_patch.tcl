@@ -9,9 +9,10 @@
 # route_patch_report_markers FILE  the same, read from a router's report
 # route_patch_check NETS REPORT    runs the router's checker, in a session of
 #                                  its own (route_check.tcl), over each patched
-#                                  net's extent (2 um around it) into REPORT,
+#                                  net's extent (2 um around it), twice, with
+#                                  the tiles' edges in two places, into REPORT,
 #                                  and returns the number of markers on NETS
-#                                  off the edges of the checker's tiles
+#                                  that the two checks keep (route_patch_judge)
 # route_patch_apply FILE           rewrites each net's wire; returns the nets,
 #                                  and keeps the extent of each net's new
 #                                  points in ::route_patch_boxes (DEF units)
@@ -157,23 +158,57 @@ proc route_patch_matches {patch report} {
   return 0
 }
 
-# True when a marker's box (um) touches the edge of one of the checker's
-# tiles. drt::check_drc works in tiles of 7 by 7 global-routing cells (3.99 um
-# on the top) and reports false markers along their edges, which sign-off's
-# routing check leaves out as well. On run t46's first check of its held
-# route, 228 distinct markers lay within 30 nm of such edges, on patched and
-# untouched nets alike, and the other 17 were corner spacing on patched nets.
-# A reach of 60 nm hid a corner spacing marker 58 nm from an edge there.
-proc route_patch_tile_edge {x0 y0 x1 y1} {
-  set grid [[ord::get_db_block] getGCellGrid]
+# Markers of a checker's report, each {type sources x0 y0 x1 y1 layer} in um.
+proc route_patch_report_entries {text} {
+  set entries {}
+  foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type:\s*([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+    lappend entries [list [string trim $type] [string trim $sources] $x0 $y0 $x1 $y1 $layer]
+  }
+  if {[llength $entries] != [regexp -all {violation type:} $text]} {
+    error "route_patch.tcl: [regexp -all {violation type:} $text] markers in a checker's report, [llength $entries] read"
+  }
+  return $entries
+}
+
+proc route_patch_report_text {entries} {
+  set text ""
+  foreach entry $entries {
+    lassign $entry type sources x0 y0 x1 y1 layer
+    append text "violation type: $type\n\tsrcs: $sources\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer\n"
+  }
+  return $text
+}
+
+# The tiles of one checker's session, from route_check.tcl's .tiles file:
+# {x origin size y origin size} in um.
+proc route_patch_read_tiles {path} {
+  if {![file exists $path]} {
+    error "route_patch.tcl: no tiles file $path"
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {^x (\S+) (\S+)\ny (\S+) (\S+)\n?$} $text -> ox sx oy sy]} {
+    error "route_patch.tcl: $path not read: $text"
+  }
+  return [dict create x [list $ox $sx] y [list $oy $sy]]
+}
+
+# True when a side of a marker's box (um) lies within the reach of an edge of
+# the tiles. drt::check_drc reports false markers along its tiles' edges: on
+# run t46's first check of its held route, 228 distinct markers lay within
+# 30 nm of such edges, on patched and untouched nets alike.
+proc route_patch_tile_edge {tiles x0 y0 x1 y1} {
   set reach 0.036
   foreach {low high} [list $x0 $x1 $y0 $y1] axis {x y} {
-    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-    set origin [ord::dbu_to_microns [lindex $lines 0]]
-    set tile [expr {7 * [ord::dbu_to_microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]}]
+    lassign [dict get $tiles $axis] origin size
     foreach value [list $low $high] {
-      set offset [expr {fmod($value - $origin, $tile)}]
-      if {$offset < $reach || $tile - $offset < $reach} {
+      set offset [expr {fmod($value - $origin, $size)}]
+      if {$offset < 0} {
+        set offset [expr {$offset + $size}]
+      }
+      if {$offset < $reach || $size - $offset < $reach} {
         return 1
       }
     }
@@ -181,17 +216,38 @@ proc route_patch_tile_edge {x0 y0 x1 y1} {
   return 0
 }
 
-# Markers of a checker's report, each {type sources x0 y0 x1 y1 layer} in um,
-# without those on the edges of its tiles.
-proc route_patch_report_entries {text} {
-  set entries {}
-  foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-      {violation type:\s*([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $text] {
-    if {![route_patch_tile_edge $x0 $y0 $x1 $y1]} {
-      lappend entries [list $type $sources $x0 $y0 $x1 $y1 $layer]
+# Markers of two checks of the same windows, one on the database's grid and
+# one on the grid moved by some cells, each with its tiles: a marker is left
+# out only where it lies on an edge of its own check's tiles, lies off the
+# other check's tiles' edges, and the other check has no marker of its type on
+# its layer that meets its box. Every other marker is kept, once. Returns
+# {kept dropped}.
+proc route_patch_judge {entries_a tiles_a entries_b tiles_b} {
+  set kept {}
+  set dropped 0
+  foreach own [list $entries_a $entries_b] tiles [list $tiles_a $tiles_b] \
+      other [list $entries_b $entries_a] other_tiles [list $tiles_b $tiles_a] {
+    foreach entry $own {
+      lassign $entry type - x0 y0 x1 y1 layer
+      set keep 1
+      if {[route_patch_tile_edge $tiles $x0 $y0 $x1 $y1] && ![route_patch_tile_edge $other_tiles $x0 $y0 $x1 $y1]} {
+        set keep 0
+        foreach match $other {
+          lassign $match mtype - mx0 my0 mx1 my1 mlayer
+          if {$mtype eq $type && $mlayer eq $layer && $mx0 <= $x1 && $x0 <= $mx1 && $my0 <= $y1 && $y0 <= $my1} {
+            set keep 1
+            break
+          }
+        }
+      }
+      if {!$keep} {
+        incr dropped
+      } elseif {$entry ni $kept} {
+        lappend kept $entry
+      }
     }
   }
-  return $entries
+  return [list $kept $dropped]
 }
 
 # The router's checker over each patched net's extent (2 um around it), one
@@ -214,32 +270,42 @@ proc route_patch_check {nets report} {
   file delete $report
   odb::write_db [ord::get_db] $database
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  exec env ROUTE_CHECK_DB=$database ROUTE_CHECK_WINDOWS=$windows ROUTE_CHECK_REPORT=$report \
-    openroad -no_splash -threads $threads -exit [file join $::route_patch_dir route_check.tcl] \
-    > $report.log 2>@ stderr
-  file delete $database
-  if {![file exists $report]} {
-    error "route_patch.tcl: the checker's session wrote no $report (see $report.log)"
+  # the grid as it is, then moved by 3 cells: every place lies 3 or 4 cells
+  # (over 1.5 um on the top) from the tiles' edges in one of the two
+  set checks {}
+  foreach shift {0 3} {
+    set part $report.shift$shift
+    file delete $part $part.tiles
+    exec env ROUTE_CHECK_DB=$database ROUTE_CHECK_WINDOWS=$windows ROUTE_CHECK_REPORT=$part ROUTE_CHECK_SHIFT=$shift \
+      openroad -no_splash -threads $threads -exit [file join $::route_patch_dir route_check.tcl] \
+      > $part.log 2>@ stderr
+    if {![file exists $part]} {
+      file delete $database
+      error "route_patch.tcl: the checker's session wrote no $part (see $part.log)"
+    }
+    set stream [open $part]
+    set text [read $stream]
+    close $stream
+    lappend checks [route_patch_report_entries $text] [route_patch_read_tiles $part.tiles]
   }
-  set stream [open $report]
-  set text [read $stream]
+  file delete $database
+  lassign [route_patch_judge {*}$checks] entries dropped
+  set stream [open $report w]
+  puts -nonewline $stream [route_patch_report_text $entries]
   close $stream
   set keys {}
   foreach name $nets {
-    lappend keys "net:[string map {[ {\[} ] {\]}} $name]"
+    lappend keys "net:[string map {\\ {}} $name]"
   }
   set hits 0
-  set total [regexp -all {violation type:} $text]
-  set entries [route_patch_report_entries $text]
   foreach entry $entries {
-    set line "[string trim [lindex $entry 1]] "
-    foreach key $keys {
-      if {[string first "$key " $line] >= 0} {
+    foreach source [regexp -all -inline {net:\S+} [lindex $entry 1]] {
+      if {[string map {\\ {}} $source] in $keys} {
         incr hits
         break
       }
     }
   }
-  puts "route_patch.tcl: [expr {$total - [llength $entries]}] of the checker's $total markers lie on its tiles' edges and are left out; $hits of the rest are on patched nets"
+  puts "route_patch.tcl: the checker found [llength [lindex $checks 0]] markers on the database's grid and [llength [lindex $checks 2]] on the grid moved by 3 cells; $dropped lie on their own tiles' edges, off the other check's, where the other check has none, and are left out; of the [llength $entries] kept, $hits are on patched nets ($report)"
   return $hits
 }
