@@ -1477,8 +1477,9 @@ takes out every strap piece that is shorter along its layer than across it,
 or narrower than the layer's minimum width, with the vias on it
 (``flow/wqf_top/grid_slivers.tcl``; the cell rails and pdngen's via fill are
 left alone). ``scripts/metal_shapes.py`` measures the bends, the shapes too
-short along their layer and the gaps at short edges on M4 to M9 over the
-whole die, which sign-off's deck reads only in a sample of windows.
+short along their layer and the gaps at short edges on M4 to M9, and the
+line ends that face each other on one track on M1 to M3, over the whole die,
+which sign-off's deck reads only in a sample of windows.
 
 Static drop scales with current, and a slice cell sees the drop of the top
 grid down to the slice M6 and the drop of the slice grid below it. The limit

@@ -135,8 +135,9 @@ step routed "check_routed" \
   --utilization 54 --tolerance 2 --channel-max 12 --slvt-max 35 \
   --slice-pins 'right:0.25-1.0:cpl_*,req_*,cfg_*,stat_*' --slice-pins 'left:0.0-0.67:wqe_*,ret_*' \
   --top-pins 'notch:hreq_*,hcpl_*' --top-pins 'left:wqe_*,ret_*' --top-pins 'bottom:reg_*'
-# bends, short shapes and gaps at short edges on M4 to M9 over the whole die
-# (sign-off's deck runs on a sample of the top's windows)
+# bends, short shapes and gaps at short edges on M4 to M9, and line ends on
+# M1 to M3, over the whole die (sign-off's deck runs on a sample of the
+# top's windows)
 step metal "metal_shapes" \
   "${PYTHON_EXE:-python3}" scripts/metal_shapes.py --gds "$top_results/6_final.gds" --top wqf_top
 step flat "flat_timing clock_slew" \

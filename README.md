@@ -128,10 +128,13 @@ movable macros and open supplies, the floorplan and scan check,
 `signoff run --early` on the placed slice and on the synthesized top, the
 top's flow to its floorplan with the outline check (which is seen to fail on
 run t23's 17% notch) and `scripts/metal_shapes.py` on that floorplan (bends,
-shapes too short along their layer and gaps at short edges on M4 to M9 over
-the whole die; seen to fail on `tests/cases/metal_shapes_case.py`'s bad
-layout, `make metal-cases`), and the hand-off and IR map checks on their bad
-inputs.
+shapes too short along their layer and gaps at short edges on M4 to M9, and
+line ends too close on one track on M1 to M3, over the whole die; seen to
+fail on `tests/cases/metal_shapes_case.py`'s bad layout, `make metal-cases`),
+`make route-check-case` (the ECO stage's route check must report a real
+corner spacing marker 21 nm from an edge of the router checker's tiles,
+`tests/cases/route_check_corner.def`), and the hand-off and IR map checks on
+their bad inputs.
 It also runs `make reg-reset`, a gate-level simulation of the register port
 with a core reset at the acknowledge edge, in which each register that
 `core_ready` reaches takes its fall before or after the edge (seen to fail on
@@ -184,9 +187,14 @@ wire held (`TOP_HOLD_ECO_ROUTE=held`): `scripts/route_held.py` turns every
 other routed net of the DEF into special wiring, `flow/common/route_held.tcl`
 routes the new nets alone in a session of its own, and their wires come back
 as a route patch. The router's checker then runs over each patched net in a
-session of its own (`flow/common/route_check.tcl`), leaving out the false
-markers on its tiles' edges, and a net that it marks is routed again with
-its held neighbour in the marker; the stage stops if a marker is left.
+session of its own (`flow/common/route_check.tcl`), twice: on the database's
+global-route grid and on that grid moved by 3 cells, so that its tiles'
+edges lie in two places. It reports false markers along its tiles' edges; a
+marker within 36 nm of an edge of its own check's tiles is left out only
+where it lies off the other check's edges and that check has no marker of
+its type there, and every other marker counts. A net that it marks is routed
+again with its held neighbour in the marker; the stage stops if a marker is
+left.
 `make route-patch-case` (outside CI, on the routed top of run t42's base
 variant) runs that check on a bad patch, which it fails with 1 marker, and
 on the stage's patch, and runs the DEF conversion on a wire that it does not
@@ -264,11 +272,8 @@ and reason. The main ones:
   over the limit (t45: 354.8 ps). The repair's router pass over the whole
   routed top did not converge (t34, t40h); the held route does, with the
   checker in a session of its own (t47: 51, then 11, then no marker on 156
-  nets). That count leaves out markers within 36 nm of the checker's tile
-  edges, most of which are the checker's artefacts; on t47 it also left out
-  two real corner spacing markers, 21 and 33 nm from an edge, which
-  sign-off's routing check reports. A check that tells the two apart (the
-  checker again over shifted tiles) is not written. The ECO stage ends with the Vt swap: cells within 30 ps of a setup
+  nets), now with a second check on moved tiles for the markers at its
+  tiles' edges. The ECO stage ends with the Vt swap: cells within 30 ps of a setup
   miss go to SLVT, the drivers of pins over the slew limit too, and cells on
   paths that miss hold go to a slower flavour where setup leaves room.
 * The routed tree does not keep the placement estimate's balance: on t40 the
@@ -295,6 +300,16 @@ and reason. The main ones:
   report existed and failed on the missing file, and `scripts/goals.py` run
   on the report afterwards met all 3 goals. `make handoff` on t47 and s16
   built every view and passed every read-back (`runs/t47_top.rst`).
+* The metal shape check finds line ends too close on M1 in every routed
+  layout of the flow: slice s18's GDS has 4,645 gaps on M1 (4,630 of 22 nm,
+  against the 31 nm of M1.S.4), none on M2 to M9. They are VIA12 landings
+  that the router's pin access centres on a cell pin's edge, 9 nm beside the
+  pin and 22 nm from the cell's next M1 shape, which the cell keeps 31 nm
+  away; the technology LEF's rules allow them and the deck gives no marker.
+  The stock `gcd` block routed by the same flow has 19 (`runs/t49_top.rst`).
+  No pin access setting that keeps the landings on the pins has been tried,
+  so the check fails on every routed top and slice. Tip-to-side gaps on
+  M1 to M3 (S.2, 25 nm) are not measured by any check.
 * `make sim` exceeds its 40 s budget since the register accesses grew
   (43.7 s with a layout run beside it), and `signoff run`'s bench check
   still passes.
