@@ -706,6 +706,28 @@ named in the records, reduced for the repository with
      - floorplan: metal shape check passes (35 faults on 8c0cda0's floorplan)
      - as t25
      - 7 M7 pieces and 7 vias taken out by the grid step
+   * - s18
+     - ``wqf_slice``
+     - 1d2514f (unchanged at 23d4468), flow of a6dd8aa (unchanged at dd6f25b), from an empty build folder
+     - routed (13 threads, 2,681 s), GDS, Vt swap of 82 cells, whole recorded sign-off run: SIGNOFF PASS, 28 passed
+     - +11.40 after the swap (flow's reference), as s16
+     - 0
+     - +5.72 after the swap (flow's reference), as s16
+     - 0
+     - 0 router violations; metal shape check: 4,645 M1 line-end gaps (VIA12 landings beside cell pins), none on M2 to M9
+     - as s14
+     - 
+   * - t49
+     - ``wqf_top``
+     - 23d4468, flow of dd6f25b (route check on moved tiles) on s18's views
+     - routed (13 threads, 4,282 s), route patch of t42, ECO stage (14 threads, 137 cells swapped), whole recorded sign-off run: SIGNOFF OPEN, 28 passed, open electrical (1 slew pin, 320.5 ps)
+     - -51.12 routed before the ECO stage, as t42; +29.8 at sign-off (+25.4 in func_off)
+     - 0
+     - +5.2 (FF) at sign-off, as t47
+     - 0
+     - routing and DRC pass (t47 failed both); metal shape check: 24,453 M1 gaps, 1 M5 gap
+     - as t25
+     - 7 M7 pieces and 7 vias taken out by the grid step
    * - s12
      - ``wqf_slice``
      - 3b929e1, flow of b2416a9 (tree's buffers kept out of later repairs, far registers buffered, late gates raised, slew repair after the hold repair at global route)
@@ -729,4 +751,4 @@ named in the records, reduced for the repository with
      - 163.6 um square, 55.1% utilization routed
      - 4,236 hold cells after the tree, 4,552 routed
 
-Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps), :doc:`t47_top` (s16, t47, t47v from an empty build folder, the routed repair), :doc:`t48_top` (s17, t48, the grid's strap pieces above slice 0 and the metal shape check).
+Records: :doc:`s1_slice_place`, :doc:`t1_top_place`, :doc:`s2_t3_pipelining`, :doc:`s3_t4_placement`, :doc:`s4_slice_route`, :doc:`t5_t7_top_tree`, :doc:`o1_own_checks`, :doc:`s5_slice_first_pass`, :doc:`t8_t13_top_floorplan`, :doc:`s5v_slice_vt_swap`, :doc:`t14_t21_top_tree`, :doc:`t21_top_route`, :doc:`t22_t23_top`, :doc:`e1_routed_eco`, :doc:`m1_make_signoff`, :doc:`s8_s11_slice_closure`, :doc:`h1_handoff_and_power_x`, :doc:`t25_top_notch`, :doc:`s12_t28_clock_trees`, :doc:`t29_t30_top_ports` (t29 to t33), :doc:`t34_top_route` (t34, t35), :doc:`t38_top_tree` (t36 to t38, the views' slew limit, the hand-off on t34), :doc:`t39_t40_top` (t39, t39b, t40, s14 routed and signed off), :doc:`t41_top` (t40h, t41, t40v, the hand-off on t40), :doc:`s15_t42_top` (s15, t42, t42b after the register port repair), :doc:`t43_top` (t43, the route patch), :doc:`t44_top` (t44, the held route), :doc:`t45_top` (t45, the clock trims), :doc:`t46_top` (t46, t46v, the retire trims and VSS straps), :doc:`t47_top` (s16, t47, t47v from an empty build folder, the routed repair), :doc:`t48_top` (s17, t48, the grid's strap pieces above slice 0 and the metal shape check), :doc:`t49_top` (s18, t49, the route check on moved tiles, line ends on M1 to M3).

@@ -109,3 +109,132 @@ beside cell pins, and the M3 pads of the supply vias beside signal wires
 (21 nm, e.g. at (6.195, 4.320) um). Neither the deck nor the router's rules
 hold a line end against a longer edge to 25 nm, and no check of the project
 measures it now.
+
+Top t49, base variant
+---------------------
+
+``make top-slice-views top-final TOP_THREADS=13`` on s18's views, beside the
+slice's sign-off run (2 jobs): synthesis 53 s, floorplan 120 s (the grid
+step took out the seven M7 pieces and their vias), placement 469 s, tree
+357 s, global route 1,075 s (25 hold buffers, as t42 and t47), detailed
+route 4,282 s, final 550 s. The router ended on the 5 markers of t42, and
+the final report read setup -51.12 ps, as t42 and t47, so the route patch
+of t42 applies again.
+
+The metal shape check on the base variant's GDS (the top with the four
+slices, 22 minutes on one thread) reads 24,452 faults: 24,451 line-end gaps
+on M1 (the slices' 4 x 4,645 and the top's own, the same VIA12 landings) and
+one on M5, none on M2 to M4 or M6 to M9. The M5 gap is two line ends on
+adjacent tracks with no run alongside each other, 24 nm apart across and
+5 nm along (M5.S.3 asks 40 nm): ``hcpl_data[59]`` ends at (296.544 to
+296.568, 282.896) um and ``hcpl_data[52]``'s VIA45 landing starts at
+(296.496 to 296.520, 282.901) um, in the hub under the notch. The router
+placed both by the technology LEF's rules.
+
+ECO stage
+---------
+
+``make top-eco TOP_THREADS=14`` (05:40 to 06:40): the route patch matched the
+router's 5 markers and left no marker on ``net8354``; the 5 clock trims and
+48 retire trims took their flavours; the grid step found no strap piece to
+take out; the two VSS straps went in with 13 vias each and no marker of the
+router's checker within 0.3 um of them. The repair added 45 hold delay
+cells, 8 delay cells in front of the retire inputs and 12 repeaters, as in
+t47, and the held route routed the 136 nets that it left without wires in
+two rounds (6 violations beside held wires in the first).
+
+The route check on moved tiles then read, on the held nets' windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - check
+     - markers, database's grid
+     - markers, moved grid
+     - left out (tile edges)
+     - kept, on patched nets
+   * - held check 1
+     - 481
+     - 380
+     - 610
+     - 58, 19 on 34 nets
+   * - held check 2
+     - 427
+     - 302
+     - 626
+     - 44, 5 on 7 nets
+   * - held check 3
+     - 66
+     - 47
+     - 94
+     - 17, none
+   * - patched net (``net8354``)
+     - 25
+     - 26
+     - 49
+     - 2, none
+
+The first check's 19 markers include t47's two: ``hcpl_data[261]`` against
+``net10993`` and ``u_clamp0_req/eco_repeater_net_416153`` against
+``net10348``, so both pairs were routed again with the others (34 nets), then
+7 nets after the second check, and the third found no marker on the 157 nets
+of the held route. The markers kept on other nets (17 after the third check,
+2 at the patched net) are single-net end-of-line keep-out markers of
+unpatched nets, most with boxes of no height; the stage counts only markers
+on the nets that it routed, and sign-off's routing check judges the rest.
+The Vt swap then changed 137 cells (136 to SLVT for setup, one slew driver),
+and its view read setup +29.83 ps, hold +5.92 ps and one pin over the slew
+limit, as t47's.
+
+Sign-off of t49
+---------------
+
+Before the run, the pending rows ``wqf_top:routing`` and ``wqf_top:drc``
+were removed (the ECO stage's check had routed t47's two markers again, and
+the grid step had left no strap piece), and ``wqf_top:electrical`` was
+written for t49. The whole recorded ``signoff run`` (13 jobs, s18's views
+and GDS, ``build/signoff/wqf_top``, 06:43 to 07:17) reads::
+
+   SIGNOFF OPEN wqf_top (not signed off): 28 passed; open: electrical
+
+.. list-table:: t49 against t47
+   :header-rows: 1
+
+   * - item
+     - t47
+     - t49
+   * - routing
+     - fails on 2 corner spacing markers beside the held route
+     - passes, 6 of 6 (0 router violations)
+   * - DRC
+     - fails on the same 2 spots (492 of 2,460 windows)
+     - passes, 3 of 3 (492 windows, 301,556 markers in stock rules)
+   * - setup
+     - +29.8 ps (func), +25.4 ps (func_off) at SS
+     - +29.8 ps, +25.4 ps; TT +167.1 ps, FF +222.2 ps
+   * - hold
+     - +10.6, +5.5, +5.2 ps at SS, TT, FF
+     - the same (func_off +16.8, +8.7, +6.0 ps): ``slack`` 84 of 84
+   * - static drop
+     - VDD 1.44%, VDDS 0.86%, VSS 1.59%
+     - the same (VSS 11.14 mV at (377, 280) um): ``ir`` passes
+   * - slew
+     - 1 pin, ``wire15177/A`` 320.5 ps at SS
+     - the same, in all four modes (pending row)
+   * - clocks
+     - 32 of 32
+     - 32 of 32 (clock slew 50.5 ps, skew 152.1 ps)
+
+Lock, size, placement, structure, design, bench, equiv, coverage, grid,
+parasitics, corners, crossings, gatesim, rtl, power, macros, exceptions,
+constrained, sdc, lvs, ir, mutants (two survivors, as before), levels and
+goals pass. ``make ir-maps IR_SIGNOFF=build/signoff IR_RUN=t49`` drew
+``runs/t49_wqf_top_*_ir.png`` (VDD 10.11 mV, VDDS 6.02 mV, VSS 11.14 mV).
+
+The metal shape check on the ECO variant's final GDS reads 24,454 faults:
+24,453 line-end gaps on M1 (the repair's cells add 2 to the base's) and the
+same M5 gap in the hub; nothing on M2 to M4 or M6 to M9.
+
+``runs/wqf_top_route.png`` is t49's routed top (``make top-route-image`` on
+the ECO variant's 6_final.odb, reduced as the index says).

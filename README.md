@@ -9,9 +9,9 @@ host link at 64 bytes a cycle. It is built in ASAP7 at 1.0 GHz as `wqf_top`,
 always on, with four hardened `wqf_slice` partitions of 256 queue pairs each on
 a switched rail.
 
-<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t47: the L-shaped die with a corner-quarter notch and four slices">
+<img src="runs/wqf_top_route.png" width="220" alt="routed top level of run t49: the L-shaped die with a corner-quarter notch and four slices">
 
-The routed top level of run t47 on the corner-quarter outline: three slices
+The routed top level of run t49 on the corner-quarter outline: three slices
 in the left column, the fourth at the bottom right, the host-side hub under
 the notch, the WQE merge buffers beside each slice's WQE pins in the left
 band and slice 3's buffer at the left end of the bottom band.
@@ -20,10 +20,10 @@ band and slice 3's buffer at the left end of the bottom band.
 
 The block is not signed off. The RTL changed after the freeze for the
 register port at a core reset (4aa355a, below). Both levels were last built
-from an empty build folder at b6794ed (RTL 23d4468, the flow of a6dd8aa)
-through the stages of `make signoff`, started one by one on 12 threads
-(`runs/t47_top.rst`). `wqf_slice` reads SIGNOFF PASS (run s16, every figure
-as s15's and s14's). `wqf_top` on s16's views (run t47) routed to 5 router
+from an empty build folder at 32b529f (RTL 23d4468, the flow of dd6f25b)
+through the stages of `make signoff`, started one by one on 13 threads
+(`runs/t49_top.rst`). `wqf_slice` reads SIGNOFF PASS (run s18, every figure
+as s15's to s17's). `wqf_top` on s18's views (run t49) routed to 5 router
 violations at one spot, a short beside slice 1's pin that the router could
 not leave, as t42 did. The ECO stage mends it with a route patch of that one
 net (`flow/wqf_top/route_patch_t42.txt`), gives five clock buffers another
@@ -33,21 +33,22 @@ slower one for hold across the slice boundary
 (`flow/wqf_top/retire_trim.txt`), adds two VSS straps on M7 over the hub's
 top right corner (`flow/wqf_top/eco_straps.tcl`), repairs hold and slew with
 new cells whose nets are routed with every other wire held, and swaps Vt.
-The newest layout is run t47 (`make top-eco TOP_THREADS=8` at a6dd8aa's flow
-with the repair on, the default from the commit of its record), and it is
-the one handed off. Its whole `signoff run` reads setup and hold met at
-every corner and mode (+25.4 ps at SS in `func_off`, +5.2 ps at FF), every
-port register within 50 ps of the mean, every rail within its share (VSS
-1.59%, t45 1.81%) and LVS passing, and leaves two items: one pin 0.5 ps
-over the slew limit at SS (t45: 5 pins, 392.7 ps), and 2 corner spacing
-markers between the held route's new wires and held ones, on which both
-the routing and the DRC checks fail (t45 passed both). The ECO stage's own
-route check read both markers and left them out as artefacts of the
-router's checker at its tiles' edges. The own flat timing check passes
-(hold +5.0 ps at FF across the slice boundary; t45: -16.2 ps). t47 thus
-meets every figure of t45 but routing, DRC and the setup margin (3.3 ps
-less at SS, still met), and is not signed off. Each open item stands in
-`signoff/pending`.
+The grid step takes out the strap pieces that pdngen kept above slice 0,
+and the ECO stage's route check judges markers at the edges of the router
+checker's tiles on a second, moved tiling; it reported t47's two corner
+spacing markers and routed their nets again. The newest layout is run t49
+(`make top-eco TOP_THREADS=14`). Its whole recorded `signoff run` reads
+`SIGNOFF OPEN wqf_top: 28 passed; open: electrical`: routing and DRC pass
+(t47 failed both), setup and hold are met at every corner and mode (+25.4
+ps at SS in `func_off`, +5.2 ps at FF), every port register is within 50 ps
+of the mean, every rail within its share (VSS 1.59%) and LVS passes, and
+one pin stays 0.5 ps over the slew limit at SS, as on t47 (`signoff/pending`).
+`signoff run --only drc --seed 15` on t49's GDS, the hand-off views and the
+own checks on t49's netlists had not ended at this landing; the IR maps are
+t49's. The own metal shape check fails on every routed layout of the flow:
+line ends on M1 too close at VIA12 landings beside cell pins (4,645 in the
+slice, 24,453 in t49's GDS with the slices), and one pair of M5 line ends
+24 nm apart in t49's hub (below). The hand-off views in use are still t47's.
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -66,12 +67,12 @@ estimates.
 | slice static IR drop | within 0.6% (the slice's share) | VDD 0.41% (2.8 mV), VSS 0.46% (3.2 mV), both at (17.9, 24.6) um by a cache SRAM (s13: 0.52% and 0.47%); maps below | s14 and s15 sign-off (the same figures) |
 | slice slew and clock slew | within limits | no pin over 320 ps (worst 300.2 ps at SS); clock slew 46.5 ps at TT (limit 60); port registers within 21.3 ps of the mean at SS (limit 50) | s14 and s15 sign-off (the same figures) |
 | slice utilization | 54% | 54.9% routed by sign-off's count (s13: 55.1% by the own check, 4,552 hold cells routed) | s14 and s15 sign-off (the same figures) |
-| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +29.8 ps at SS (+25.4 ps in `func_off`; t45: +33.1 and +26.1 ps) | t47 sign-off |
-| top hold WNS in `func` | 0 | met at every corner and mode: +10.6 ps at SS, +5.5 ps at TT, +5.2 ps at FF (`func_off` +16.8, +8.7, +6.0 ps), after the ECO stage's repair of 45 delay cells at a 6 ps margin (t45: -0.9 ps at TT, -11.5 ps at FF) | t47 sign-off |
+| top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +29.8 ps at SS (+25.4 ps in `func_off`), as t47 | t49 sign-off |
+| top hold WNS in `func` | 0 | met at every corner and mode: +10.6 ps at SS, +5.5 ps at TT, +5.2 ps at FF (`func_off` +16.8, +8.7, +6.0 ps), after the ECO stage's repair of 45 delay cells at a 6 ps margin, as t47 | t49 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net; LVS passes; routing and DRC fail on 2 corner spacing markers (M2 at (344.36, 279.28) um, M3 at (199.47, 480.00) um) beside wires of the ECO stage's held route (t45 passed both; DRC on 492 of 2,460 windows); its GDS also holds seven pieces of the top grid's `VSS` straps on M7, 27 nm high, above slice 0 (M7 bends and is under 44 nm along the layer), outside the windows that the default draw reads; the grid step now takes them out (`scripts/metal_shapes.py` on the floorplan: 35 faults with 8c0cda0's flow, none with the new one, t48), and no routed layout has it yet | t47 sign-off; t48 floorplan |
-| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.59% (11.1 mV at (377, 280) um, the hub's top right corner under the notch, at the top end of one of the ECO stage's two VSS straps; t45: 1.81%, t40: 1.73%); maps below | t47 sign-off |
-| top slew and clock slew | within limits | 1 pin over 320 ps at SS, none at TT and FF: `wire15177`'s input at 320.5 ps, about 190 um of wire from the repair's repeater (t45: 5 pins at SS and 3 at TT and FF, worst 392.7 ps; t40v: 3 pins, 332.6 ps); clock slew and port registers: all 32 clock items pass | t47 sign-off |
+| top DRC, LVS | clean | routing, DRC (492 of 2,460 windows) and LVS pass: the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net, and the ECO stage's route check on moved tiles found and rerouted t47's two corner spacing markers; no strap piece above slice 0. The own metal shape check on t49's GDS fails: 24,453 M1 line-end gaps (VIA12 landings beside cell pins) and one M5 gap (`hcpl_data[59]` and `hcpl_data[52]`, line ends on adjacent tracks 24 nm apart at (296.53, 282.90) um, M5.S.3 asks 40 nm); `--only drc --seed 15` not ended at this landing | t49 sign-off; metal shape check on t49's GDS |
+| top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.59% (11.1 mV at (377, 280) um, the hub's top right corner under the notch, at the top end of one of the ECO stage's two VSS straps), as t47; maps below | t49 sign-off |
+| top slew and clock slew | within limits | 1 pin over 320 ps at SS, none at TT and FF: `wire15177`'s input at 320.5 ps, about 190 um of wire from the repair's repeater, as t47 (t40v: 3 pins, 332.6 ps); clock slew and port registers: all 32 clock items pass | t49 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
 | cells per slice | about 25,000 | 44,735 at synthesis (RTL 1d2514f); 60,572 routed in s5 | s13 sign-off, s5 |
 | cells at the top | about 13,000 | 32,919 at synthesis (RTL 3b929e1); 52,920 routed in t23 | synthesis of 3b929e1, t23 |
@@ -92,14 +93,14 @@ Static drop of the slice in sign-off run s15 (VDD left, VSS right), drawn by
 `scripts/ir_map.py` (the script behind `make ir-maps`) from that run's own
 voltage files at the workload's power.
 
-<img src="runs/t47_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t47, worst 10.11 mV">
-<img src="runs/t47_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t47, worst 6.02 mV">
-<img src="runs/t47_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t47, worst 11.14 mV">
+<img src="runs/t49_wqf_top_VDD_ir.png" width="260" alt="static drop on the top's VDD in sign-off run t49, worst 10.11 mV">
+<img src="runs/t49_wqf_top_VDDS_ir.png" width="260" alt="static drop on the switched rail VDDS in sign-off run t49, worst 6.02 mV">
+<img src="runs/t49_wqf_top_VSS_ir.png" width="260" alt="ground bounce on the top's VSS in sign-off run t49, worst 11.14 mV">
 
-Static drop of the top in sign-off run t47 (VDD, VDDS, VSS), drawn by the
+Static drop of the top in sign-off run t49 (VDD, VDDS, VSS), drawn by the
 same script from that run's voltage files, with the slices, the bumps and
-the worst point marked. The maps of runs t34, t38, t40 and
-t43 and of the slice's s14 stay in `runs/` beside their records.
+the worst point marked. The maps of runs t34, t38, t40, t43 and t47 and of
+the slice's s14 stay in `runs/` beside their records.
 
 RTL freeze is declared at d423ade. After it, 3b929e1 changed the RTL for
 four setup misses of runs s7 and t24, each named in its commit and in the
@@ -287,13 +288,19 @@ and reason. The main ones:
   y = 594.79 um from x = 47.1 to 177.2 um), which pdngen kept in the 90 nm
   between the slice's top edge and the core's; sign-off's deck reads a
   sample of the die's windows, and its default draw misses them. The grid
-  step now takes out such pieces with their vias
+  step takes out such pieces with their vias on every layer
   (`flow/wqf_top/grid_slivers.tcl`, also run by the ECO stage on a routed
-  database that has them), and the own checks measure M4 to M9 of the
-  top's GDS over the whole die (`scripts/metal_shapes.py`). No routed top
-  has been built with the new grid step yet: run t48 (on s17, whose routed
-  GDS the check passes) was in detailed route at this landing, with global
-  route as t42's (`runs/t48_top.rst`).
+  database that has them). t49, built with it, has no such piece: the
+  metal shape check reads no fault on M7, and sign-off's DRC passes on its
+  default draw; its run on draw 15, whose windows cover that place, had not
+  ended at this landing.
+* The metal shape check (`scripts/metal_shapes.py`, in the own checks on
+  the top's GDS, 22 minutes on one thread) fails on t49's GDS with one M5
+  gap besides the M1 gaps: `hcpl_data[59]` ends at y = 282.896 um and `hcpl_data[52]`'s VIA45
+  landing on the next track starts at 282.901 um, 24 nm apart across the
+  tracks with no run alongside each other (M5.S.3 asks 40 nm), placed by the
+  router under the technology LEF's rules. No reroute of the two nets has
+  been made.
 * On t47 with s16 every own check passes (`make own-checks`, 2 threads,
   beside the sign-off run): check_routed, flat timing and its clock slew,
   reset, power-down and scan shift; the goals step ran before the sign-off
