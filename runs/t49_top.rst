@@ -238,3 +238,30 @@ same M5 gap in the hub; nothing on M2 to M4 or M6 to M9.
 
 ``runs/wqf_top_route.png`` is t49's routed top (``make top-route-image`` on
 the ECO variant's 6_final.odb, reduced as the index says).
+
+Hand-off, own checks and draw 15
+--------------------------------
+
+``make handoff HANDOFF_OUT=build/handoff_t49 HANDOFF_TOP_RUN=t49
+HANDOFF_SLICE_RUN=s18`` (after the sign-off runs): every check passed, 39
+files against the manifest (commit 692da52, runs s18 and t49), both GDS and
+both abstracts, Liberty at three corners for each level, the UPF (2,604
+switched outputs, 44 isolation strategies), and the views' worst setup and
+hold within 0.04 ps of sign-off's in the top's 12 sessions and the slice's
+6.
+
+Begun after the sign-off run and not ended at the landing: ``signoff run
+--only drc --seed 15`` on t49's final GDS (10 jobs, 292 of its 492 windows
+written at 07:40), the own flat timing check on t49 and s18 (2 threads, 7 of
+its 12 sessions done, no verdict yet), and the power-down and scan shift
+simulations on their final netlists. The reset simulation on them passed.
+Which of draw 15's windows covers the place of t47's M7 pieces, (47.1,
+594.8) um, was not established: each window's GDS holds the whole layout.
+
+Not run
+-------
+
+* ``make own-checks`` as one command, and ``make signoff`` from a clean
+  checkout.
+* A reroute of ``hcpl_data[59]`` and ``hcpl_data[52]`` for the M5 gap, and
+  any pin access setting that keeps VIA12 landings on the cell pins.

@@ -43,12 +43,14 @@ spacing markers and routed their nets again. The newest layout is run t49
 ps at SS in `func_off`, +5.2 ps at FF), every port register is within 50 ps
 of the mean, every rail within its share (VSS 1.59%) and LVS passes, and
 one pin stays 0.5 ps over the slew limit at SS, as on t47 (`signoff/pending`).
-`signoff run --only drc --seed 15` on t49's GDS, the hand-off views and the
-own checks on t49's netlists had not ended at this landing; the IR maps are
-t49's. The own metal shape check fails on every routed layout of the flow:
+`make handoff` on t49 and s18 built every view and passed every read-back
+(39 files, views within 0.04 ps of sign-off), so t49 is the delivered
+layout, and the IR maps are t49's. `signoff run --only drc --seed 15` on
+t49's GDS and the own flat timing and simulations on its netlists had not
+ended at this landing (the reset simulation passed). The own metal shape check fails on every routed layout of the flow:
 line ends on M1 too close at VIA12 landings beside cell pins (4,645 in the
 slice, 24,453 in t49's GDS with the slices), and one pair of M5 line ends
-24 nm apart in t49's hub (below). The hand-off views in use are still t47's.
+24 nm apart in t49's hub (below).
 The last
 whole `make signoff` in one command is still run m1 on b7c8749
 (`runs/m1_make_signoff.rst`).
@@ -292,8 +294,7 @@ and reason. The main ones:
   (`flow/wqf_top/grid_slivers.tcl`, also run by the ECO stage on a routed
   database that has them). t49, built with it, has no such piece: the
   metal shape check reads no fault on M7, and sign-off's DRC passes on its
-  default draw; its run on draw 15, whose windows cover that place, had not
-  ended at this landing.
+  default draw; its run on draw 15 had not ended at this landing.
 * The metal shape check (`scripts/metal_shapes.py`, in the own checks on
   the top's GDS, 22 minutes on one thread) fails on t49's GDS with one M5
   gap besides the M1 gaps: `hcpl_data[59]` ends at y = 282.896 um and `hcpl_data[52]`'s VIA45
