@@ -250,13 +250,17 @@ switched outputs, 44 isolation strategies), and the views' worst setup and
 hold within 0.04 ps of sign-off's in the top's 12 sessions and the slice's
 6.
 
-Begun after the sign-off run and not ended at the landing: ``signoff run
---only drc --seed 15`` on t49's final GDS (10 jobs, 292 of its 492 windows
-written at 07:40), the own flat timing check on t49 and s18 (2 threads, 7 of
-its 12 sessions done, no verdict yet), and the power-down and scan shift
-simulations on their final netlists. The reset simulation on them passed.
-Which of draw 15's windows covers the place of t47's M7 pieces, (47.1,
-594.8) um, was not established: each window's GDS holds the whole layout.
+``signoff run --only drc --seed 15`` on t49's final GDS (10 jobs, 07:17 to
+07:53) reads ``PASS drc 3 of 3`` on 492 of the die's 2,460 windows, with
+302,089 markers in the 19 rules that stock blocks break, and ``SIGNOFF
+PARTIAL``, as ``--only`` gives. Which of its windows covers the place of
+t47's M7 pieces, (47.1, 594.8) um, was not established here (each window's
+GDS holds the whole layout); the whole-die metal shape check reads no fault
+on M7 there.
+
+The reset and power-down simulations on t49's and s18's final netlists
+passed. The own flat timing check (2 threads) and the scan shift
+simulation had not ended at the landing.
 
 Not run
 -------

@@ -46,8 +46,9 @@ one pin stays 0.5 ps over the slew limit at SS, as on t47 (`signoff/pending`).
 `make handoff` on t49 and s18 built every view and passed every read-back
 (39 files, views within 0.04 ps of sign-off), so t49 is the delivered
 layout, and the IR maps are t49's. `signoff run --only drc --seed 15` on
-t49's GDS and the own flat timing and simulations on its netlists had not
-ended at this landing (the reset simulation passed). The own metal shape check fails on every routed layout of the flow:
+t49's GDS passes (492 windows). The reset and power-down simulations on its
+final netlists pass; the own flat timing check and the scan shift
+simulation had not ended at this landing. The own metal shape check fails on every routed layout of the flow:
 line ends on M1 too close at VIA12 landings beside cell pins (4,645 in the
 slice, 24,453 in t49's GDS with the slices), and one pair of M5 line ends
 24 nm apart in t49's hub (below).
@@ -72,7 +73,7 @@ estimates.
 | top setup WNS in `func` | 0 | met at every corner and mode after the ECO stage's Vt swap at a 30 ps margin (136 cells to SLVT on the routed database), +29.8 ps at SS (+25.4 ps in `func_off`), as t47 | t49 sign-off |
 | top hold WNS in `func` | 0 | met at every corner and mode: +10.6 ps at SS, +5.5 ps at TT, +5.2 ps at FF (`func_off` +16.8, +8.7, +6.0 ps), after the ECO stage's repair of 45 delay cells at a 6 ps margin, as t47 | t49 sign-off |
 | top global route | no overflow | 0 overflow; setup +0.38 ps and hold +6.25 ps on the global route's estimates (t40: +1.3 and +9.3 ps) | t42 |
-| top DRC, LVS | clean | routing, DRC (492 of 2,460 windows) and LVS pass: the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net, and the ECO stage's route check on moved tiles found and rerouted t47's two corner spacing markers; no strap piece above slice 0. The own metal shape check on t49's GDS fails: 24,453 M1 line-end gaps (VIA12 landings beside cell pins) and one M5 gap (`hcpl_data[59]` and `hcpl_data[52]`, line ends on adjacent tracks 24 nm apart at (296.53, 282.90) um, M5.S.3 asks 40 nm); `--only drc --seed 15` not ended at this landing | t49 sign-off; metal shape check on t49's GDS |
+| top DRC, LVS | clean | routing, DRC (492 of 2,460 windows) and LVS pass: the router ended on 5 violations at one spot (as t42), mended by the ECO stage's route patch of one net, and the ECO stage's route check on moved tiles found and rerouted t47's two corner spacing markers; no strap piece above slice 0. The own metal shape check on t49's GDS fails: 24,453 M1 line-end gaps (VIA12 landings beside cell pins) and one M5 gap (`hcpl_data[59]` and `hcpl_data[52]`, line ends on adjacent tracks 24 nm apart at (296.53, 282.90) um, M5.S.3 asks 40 nm); `--only drc --seed 15` passes too | t49 sign-off; metal shape check on t49's GDS |
 | top static IR drop | within 1.8% | VDD 1.44% (10.1 mV), VDDS 0.86% (6.0 mV), VSS 1.59% (11.1 mV at (377, 280) um, the hub's top right corner under the notch, at the top end of one of the ECO stage's two VSS straps), as t47; maps below | t49 sign-off |
 | top slew and clock slew | within limits | 1 pin over 320 ps at SS, none at TT and FF: `wire15177`'s input at 320.5 ps, about 190 um of wire from the repair's repeater, as t47 (t40v: 3 pins, 332.6 ps); clock slew and port registers: all 32 clock items pass | t49 sign-off |
 | resident queue pairs a slice | 24 to 32 | 24 | |
@@ -294,7 +295,7 @@ and reason. The main ones:
   (`flow/wqf_top/grid_slivers.tcl`, also run by the ECO stage on a routed
   database that has them). t49, built with it, has no such piece: the
   metal shape check reads no fault on M7, and sign-off's DRC passes on its
-  default draw; its run on draw 15 had not ended at this landing.
+  default draw and on draw 15.
 * The metal shape check (`scripts/metal_shapes.py`, in the own checks on
   the top's GDS, 22 minutes on one thread) fails on t49's GDS with one M5
   gap besides the M1 gaps: `hcpl_data[59]` ends at y = 282.896 um and `hcpl_data[52]`'s VIA45
