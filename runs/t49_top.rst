@@ -259,8 +259,10 @@ GDS holds the whole layout); the whole-die metal shape check reads no fault
 on M7 there.
 
 The reset and power-down simulations on t49's and s18's final netlists
-passed. The own flat timing check (2 threads) and the scan shift
-simulation had not ended at the landing.
+passed, and so did the own flat timing check (2 threads, 12 sessions, 07:17
+to 07:59): setup +9.2 ps at SS, hold +5.0 ps at FF at slice 0's retire
+input ``in_ret_qp[6]`` (the view reads +5.9 ps at FF), clock slew passes,
+as on t47. The scan shift simulation had not ended at the landing.
 
 Not run
 -------

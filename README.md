@@ -47,8 +47,9 @@ one pin stays 0.5 ps over the slew limit at SS, as on t47 (`signoff/pending`).
 (39 files, views within 0.04 ps of sign-off), so t49 is the delivered
 layout, and the IR maps are t49's. `signoff run --only drc --seed 15` on
 t49's GDS passes (492 windows). The reset and power-down simulations on its
-final netlists pass; the own flat timing check and the scan shift
-simulation had not ended at this landing. The own metal shape check fails on every routed layout of the flow:
+final netlists pass, and so does the own flat timing check (setup +9.2 ps
+at SS, hold +5.0 ps at FF, as t47); the scan shift simulation had not ended
+at this landing. The own metal shape check fails on every routed layout of the flow:
 line ends on M1 too close at VIA12 landings beside cell pins (4,645 in the
 slice, 24,453 in t49's GDS with the slices), and one pair of M5 line ends
 24 nm apart in t49's hub (below).
@@ -87,7 +88,7 @@ estimates.
 | line and branch coverage | 90% each | top 99.2% and 99.1%, slice 98.8% and 98.7% | signoff coverage at c8aaeb8 |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; slice 27 of 30 and 17 of 20 | signoff mutants in CI at 4c94386; slice again in the s13 and s14 sign-offs |
 | four-state reset and power-down simulations, scan shift | no unknown control output, traffic after power-up, every chain shifts | on the final netlists of t47 with s16: reset (26 top control outputs known), power-down (9,226 top flops, 678 top output bits and 2,604 slice output bits known in 13 cases over 26,903 cycles) and scan shift (37 chains) pass | own checks on t47 with s16 |
-| timing across the slice boundary, flat | met, views within a few ps | met in every mode at every corner: setup +9.2 ps at SS, hold +5.0 ps at FF, the retire input `in_ret_qp[6]` of slice 0, where the view reads +25.9 ps (t45: -16.2 ps, TNS -148.2 ps); clock slew passes | own flat check on t47 with s16 |
+| timing across the slice boundary, flat | met, views within a few ps | met in every mode at every corner: setup +9.2 ps at SS, hold +5.0 ps at FF, the retire input `in_ret_qp[6]` of slice 0, where the view reads +5.9 ps; clock slew passes (as t47) | own flat check on t49 with s18 |
 
 <img src="runs/s15_wqf_slice_VDD_ir.png" width="300" alt="static drop on the slice's VDD in sign-off run s15, worst 2.84 mV">
 <img src="runs/s15_wqf_slice_VSS_ir.png" width="300" alt="static drop on the slice's VSS in sign-off run s15, worst 3.21 mV">
